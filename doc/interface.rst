@@ -1,0 +1,208 @@
+Ashuelot-RRF interface specification
+====================================
+
+This page gives everything that is seen at the ports and registers of
+``rrf_core``, fully enough to verify the core from it. All signals on
+``clk`` are sampled on its rising edge. A valid/ready channel transfers a
+word in each cycle in which both are high; a source never withdraws valid
+or changes data before the transfer.
+
+Ports
+-----
+
+=================  ===  =====  =========================================================
+Port               Dir  Width  Use
+=================  ===  =====  =========================================================
+``clk``            in   1      core clock, 6.45 ns, also the AHB-Lite clock
+``rst_n``          in   1      core reset, active low, asynchronous at the pin
+``hit_valid``      in   1      hit word valid
+``hit_ready``      out  1      core takes the word
+``hit_data``       in   32     hit word
+``hit_last``       in   1      last word of an event
+``ahb_hsel``       in   1      AHB-Lite slave select
+``ahb_haddr``      in   12     byte address
+``ahb_htrans``     in   2      transfer type
+``ahb_hwrite``     in   1      write
+``ahb_hsize``      in   3      transfer size
+``ahb_hwdata``     in   32     write data
+``ahb_hready``     in   1      previous transfer complete on the bus
+``ahb_hreadyout``  out  1      slave ready
+``ahb_hresp``      out  1      0 OKAY, 1 ERROR
+``ahb_hrdata``     out  32     read data
+``ring_valid``     out  1      ring record valid
+``ring_ready``     in   1      receiver takes the record; may stay low for any time
+``ring_data``      out  64     ring record
+``tck``            in   1      TAP clock, 50 ns, asynchronous to ``clk``
+``tms``            in   1      TAP mode select
+``tdi``            in   1      TAP data in
+``tdo``            out  1      TAP data out, changes on the falling edge of ``tck``
+``tdo_oe``         out  1      high while ``tdo`` carries data (Shift-IR, Shift-DR)
+``trst_n``         in   1      TAP reset, active low, asynchronous
+``scan_en``        in   1      scan shift enable, active only in test mode
+``scan_in``        in   20     scan chain inputs
+``scan_out``       out  20     scan chain outputs
+=================  ===  =====  =========================================================
+
+Hit stream
+----------
+
+A hit word is ``{spare[3:0], t[7:0], y[9:0], x[9:0]}`` (bits 31:28, 27:20,
+19:10 and 9:0). An event is the words up to and including the one with
+``hit_last``. Spare bits 30:28 are ignored. Bit 31 marks a word that
+carries no hit:
+
+* an event of one marker word with ``hit_last`` is an *empty event*; it
+  passes through the core and gives one no-ring record;
+* a marker word without ``hit_last``, or one after hits, is accepted and
+  ignored (an event may end with a marker word).
+
+An event holds 1 to 256 hits. Hits beyond the 256th are accepted and
+dropped; ``hit_last`` on such a word still ends the event. The event is
+flagged as capped, and each dropped hit is counted in ``HITS_DROPPED``.
+
+``hit_ready`` is registered. It is low while the core is in reset or runs
+BIST, while ``CTRL.enable`` is 0, and while the next slot in turn still
+holds an event. The core numbers events 0, 1, 2 and so on from reset, as
+they are taken; the number's low 8 bits travel in the records.
+
+Ring records
+------------
+
+=======  ===========  ==========================================================
+Bits     Field        Meaning
+=======  ===========  ==========================================================
+63       ``eoe``      last record of the event
+62       ``no_ring``  the event has no ring; every field below 62 but ``capped`` and ``event`` is 0
+61       ``capped``   the event hit a cap: more than 256 hits, the pair cap, the segment cap or the generation clamp
+60       ``sat``      ``r2`` was held at 65,535
+59:52    ``event``    event number, low 8 bits
+51:44    ``hits``     hits in the ring's chain, held at 255
+43:30    ``cx2``      centre x in half units, signed
+29:16    ``cy2``      centre y in half units, signed
+15:0     ``r2``       radius squared, in square units
+=======  ===========  ==========================================================
+
+Records leave in event order. Within an event they leave in the order in
+which the partition's extractor found the chains, that is, by the lowest
+sorted index of each chain's start hit. Every event gives at least one
+record, and exactly one record of each event has ``eoe`` set, its last.
+The fit, its caps and the record fields are defined in the plan (section
+Fitter). ``ring_data`` holds while ``ring_valid`` is high and ``ring_ready``
+is low.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[11:0]``. A transfer starts when ``ahb_hsel``,
+``ahb_htrans[1]`` (NONSEQ or SEQ) and ``ahb_hready`` are high. IDLE and BUSY
+get a zero-wait OKAY.
+
+=====================  ========================================================
+Case                   Response
+=====================  ========================================================
+write, legal           zero wait states, OKAY; data taken from ``ahb_hwdata`` in the data phase
+read, legal            one wait state, then OKAY with ``ahb_hrdata``
+error                  two-cycle ERROR: ``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1
+=====================  ========================================================
+
+A transfer is an error when its size is not word (``hsize`` not 2), its
+address is not word-aligned or not in the map, it writes a read-only
+register, or the core is in reset, runs BIST, or has not yet left reset.
+While ``rst_n`` holds the core in reset, and until the register block has
+left reset (at most 4 cycles after ``rst_n`` rises), every transfer gets
+ERROR and every IDLE an OKAY. The response registers have no reset; they
+take a defined value at the first rising edge of ``clk``, and the fabric
+must start no transfer before that edge. Back-to-back transfers are
+allowed; a transfer's address phase may coincide with the previous one's
+last data-phase cycle.
+
+Register map
+~~~~~~~~~~~~
+
+=======  ===============  ====  =========  ===============================================
+Offset   Name             Acc   Reset      Fields
+=======  ===============  ====  =========  ===============================================
+0x000    ``ID``           RO    0x52524601 identification
+0x004    ``CTRL``         RW    0x1        [0] enable: hit input open
+0x008    ``SEP``          RW    0x2806     [7:0] sep_min, [15:8] sep_max (units)
+0x00C    ``TIME_WIN``     RW    0xFF       [7:0] largest time difference of a pair
+0x010    ``CURV``         RW    0x0601     [4:0] curv_min, [12:8] curv_max (direction codes, 11.25 degrees)
+0x014    ``GEN``          RW    0x0604     [2:0] gen_limit, [15:8] min_hits (values below 3 act as 3)
+0x018    ``STATUS``       RO    0          [3:0] partition busy, [7:4] slot holds an event
+0x020    ``EVENTS_IN``    RO    0          events taken at the hit input
+0x024    ``EVENTS_OUT``   RO    0          records with ``eoe`` sent
+0x028    ``RINGS_OUT``    RO    0          ring records sent (``no_ring`` clear)
+0x02C    ``HITS_DROPPED`` RO    0          hits beyond 256 in an event
+0x030    ``EVENTS_CAPPED``RO    0          events with ``capped`` set
+0x034    ``ANCHORS_DROP`` RO    0          anchors dropped at the pair cap, summed
+0x038    ``PAIRS_DROP``   RO    0          accepted tests dropped at the segment cap, summed
+0x03C    ``CHAINS_DROP``  RO    0          chains dropped: open, short or failed fit
+0x040    ``CYCLES0``      RO    0          [11:0] cycles of partition 0's last event
+0x044    ``CYCLES1``      RO    0          the same for partition 1
+0x048    ``CYCLES2``      RO    0          the same for partition 2
+0x04C    ``CYCLES3``      RO    0          the same for partition 3
+=======  ===============  ====  =========  ===============================================
+
+Counters are 32 bits, wrap, and are cleared only by reset. A partition
+takes the configuration registers at the first word of each event, so a
+write takes effect from the next event that a partition loads; whether an
+event already dispatched sees it is free. A read in the data phase of a
+write to the same register returns the new value.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1. ``trst_n`` or five ``tck`` cycles with ``tms``
+high reach Test-Logic-Reset, which selects ``IDCODE``. ``tdo`` is driven
+from a register on the falling edge of ``tck``.
+
+=====  ===============  =======  ===============================================
+IR     Instruction      DR bits  Data register
+=====  ===============  =======  ===============================================
+0001   ``IDCODE``       32       0x1A5E1001 (the manufacturer field is left for the integrator)
+0010   ``TEST_MODE``    1        test-mode bit, set at Update-DR; reset by ``trst_n`` only
+0011   ``BIST_START``   1        start bit, set at Update-DR
+0100   ``BIST_STATUS``  3        captured ``{sig_ready, fail, done}``, bit 0 shifted first
+0101   ``SIG_SELECT``   5        signature number, 0 to 27; Update-DR starts the copy and clears ready
+0110   ``SIG_DATA``     32       captured holding register, bit 0 shifted first
+1111   ``BYPASS``       1        bypass
+other  ``BYPASS``       1        bypass
+=====  ===============  =======  ===============================================
+
+BIST sequence from the test program: write ``BIST_START`` with 0, then with
+1; poll ``BIST_STATUS`` until done is 1; read fail; for each signature,
+write ``SIG_SELECT`` and poll until sig_ready is 1, then read ``SIG_DATA``.
+BIST takes about 2,600 ``clk`` cycles; a signature copy takes at most 64.
+
+Resets
+------
+
+=========  ===============================================================  ============================
+Reset      What it does alone                                               Minimum length
+=========  ===============================================================  ============================
+``rst_n``  clears every ``clk`` register but the AHB response registers;    8 ``clk`` cycles
+           events in flight are lost, BIST is aborted, the configuration
+           returns to its reset values; the TAP, its instruction and the
+           test-mode and start bits keep their values
+``trst_n`` clears the TAP, its instruction (``IDCODE``), the test-mode      2 ``tck`` cycles (100 ns),
+           bit, the start bit and the signature selection; the ``clk``      with ``clk`` running
+           domain sees test mode end within 3 ``clk`` cycles; a BIST that
+           runs goes on to its end
+=========  ===============================================================  ============================
+
+``rst_n`` of 8 cycles covers the two synchronizer stages, the two register
+stages of the reset tree and the four-cycle release of the memory wrappers.
+``trst_n`` of 100 ns covers the two stages that carry the test-mode bit
+into ``clk``. No port accepts a transfer while the logic behind it is in
+reset: ``hit_ready`` and ``ring_valid`` are low, and the AHB slave answers
+ERROR. After ``rst_n`` rises, ``hit_ready`` rises within 8 cycles, and the
+AHB slave takes transfers within 4. An asserted ``rst_n`` and ``trst_n``
+together do both of the above.
+
+Scan and test mode
+------------------
+
+In test mode ``scan_en`` selects shift on all 20 chains; out of test mode
+it has no effect. Chains 0 to 3 run through the top and chains ``4k`` to
+``4k+3`` through partition *k*, each from ``scan_in[i]`` to ``scan_out[i]``.
+While scan shifts, the memories are disabled.

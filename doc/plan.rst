@@ -1,0 +1,518 @@
+Ashuelot-RRF design plan
+========================
+
+Ashuelot-RRF is the ring-finding core of a RICH trigger processor, built in
+IHP SG13G2 for a 155 MHz core clock. It takes events of up to 256 hits from
+the hit-collection block to its north, finds closed chains of hits in four
+identical ring-finder partitions, fits a circle to each chain in one shared
+fitter, and sends 64-bit ring records to the trigger-decision block to its
+south. This document is the specification. What is seen at the ports and
+registers is in the interface specification (``doc/interface.rst``), and the
+bit-exact reference model in ``model/`` follows both.
+
+Levels
+------
+
+The core is built in two levels. The partition ``rrf_partition`` is hardened
+once and placed four times (``u_part0`` to ``u_part3``) in the top
+``rrf_core``.
+
+============  =================  ======  ===================  ===================
+Level         Module             Copies  SRAMs                Main units
+============  =================  ======  ===================  ===================
+top           ``rrf_core``       1       4 event-buffer slots event buffer and dispatch, chain-return channels,
+                                                              fitter, ring output, AHB-Lite slave, TAP, BIST control
+partition     ``rrf_partition``  4       6                    hit loader, neighbor builder, four CA lanes,
+                                                              owner table, chain extractor
+============  =================  ======  ===================  ===================
+
+The partition's sizing parameter ``COLUMNS`` (comparator columns, 2 to 18) is a
+constant of ``rrf_pkg``. Its value is set from the first synthesis, as the
+value whose partition cell count comes nearest 26,000 (see ``runs/``).
+
+Clocks, modes and resets
+------------------------
+
+=========  ===================================================  ==========================
+Name       Kind                                                 Value
+=========  ===================================================  ==========================
+``clk``    core clock, also the AHB-Lite clock                  6.45 ns in ``func``, 40 ns in ``shift``
+``tck``    TAP clock, asynchronous to ``clk``                   50 ns
+``func``   functional mode, ``scan_en`` held at 0
+``shift``  scan shift on the core tree, ``scan_en`` held at 1
+``rst_n``  core reset, asynchronous at the pin                  synchronized once, then synchronous
+``trst_n`` TAP reset                                            asynchronous
+=========  ===================================================  ==========================
+
+Every register on ``clk`` has a synchronous reset and sits on a scan chain,
+with these exceptions:
+
+* the reset synchronizer, which clears asynchronously and is not scanned;
+* the test-mode synchronizer, which must not be disturbed by shifting;
+* the AHB response registers ``ahb_hreadyout`` and ``ahb_hresp``, which have
+  no reset, because they must answer the fabric while the core is in reset;
+* the TAP and its registers on ``tck``, which set up the test itself.
+
+The reset tree is pipelined. ``rst_n`` enters ``rrf_reset_sync`` (two stages),
+the top registers the result once more in front of each partition and once
+for its own logic, and each partition registers it again at its boundary.
+The partition's logic therefore leaves reset four cycles after the top's
+synchronizer does.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
+``rrf_clock_gate``, with the test enable on the internal scan enable. They
+gate wide register groups that load rarely: the sector counters, the degree
+counters, the CA bitmaps, the column anchors and the fitter's moment
+registers.
+
+Data flow
+---------
+
+Hits enter at the centre of the north edge, one 32-bit word a cycle, with
+``hit_last`` on the final word of an event. The event buffer has four slots,
+one 256x32 macro each. Events are written to slots 0, 1, 2, 3, 0 and so on,
+and slot *k* always feeds partition *k*, so each slot macro sits directly
+above its partition. A slot is written only when it is empty, so
+``hit_ready`` falls when the next slot in turn still holds an event.
+
+A slot streams its event to its partition at one word a cycle, on
+consecutive cycles, when the partition's busy bit is clear. The busy bit is
+set with the first dispatched word and cleared only by the one-cycle
+``disp_done`` pulse, which the partition sends as soon as it can take the
+next event's hits.
+
+Closed chains return to the top on four separate valid/ready channels, one
+for each partition, each with its own register stages. The fitter takes
+whole events in event order, which is partition 0, 1, 2, 3, 0 and so on. A
+channel that waits stalls only its own partition, so a small event that
+finishes early never blocks an older, larger one. The fitter accumulates
+the moments of each chain, solves the algebraic least-squares circle with
+one divide, and sends one 64-bit record for each ring. Records leave in
+event order, and the last record of an event carries the end-of-event flag.
+An event with no ring still sends one record that says so.
+
+Configuration reaches each partition through one register stage for each
+partition pitch. A partition latches its configuration when the first word
+of an event arrives, so a change applies from the next event that the
+partition loads.
+
+Partition algorithm
+-------------------
+
+Hits are numbered by their *sorted index* once the hit loader has ordered
+them by sector. Every later unit names a hit by that index (0 to N-1).
+
+=====================  ============================================================
+Term                   Meaning
+=====================  ============================================================
+sector                 ``{y[9:7], x[9:7]}``, one of 64 squares of 128 by 128 units
+entry                  one end of a segment, stored with the hit it belongs to
+slot                   the place of an entry at its hit, 0 to 3 (at most four entries a hit)
+degree ``deg[h]``      number of entries that hit *h* holds
+direction              direction code of the chord from a hit to its partner, 0 to 31
+turn                   change of direction between two entries at one hit
+state                  1 plus the number of generations that the entry survived
+=====================  ============================================================
+
+Load
+~~~~
+
+The hit loader writes each dispatched hit, in arrival order, to segment bank
+0 at address *i* (its arrival number) and counts the hits of each sector. A
+word with bit 31 set carries no hit; it is only legal as the single word of
+an empty event. The loader then forms the sector starts by a running sum
+over the 64 counters, one sector a cycle, and finally reads bank 0 in order
+and writes each hit to the coordinate macro at the next free address of its
+sector. The coordinate macro then holds the hits in sector order, with
+``{4'b0, t, y, x}`` in each word.
+
+While the sort runs, the owner macro is cleared on port B for addresses 0
+to N-1, and the degree counters are cleared.
+
+Neighbor build
+~~~~~~~~~~~~~~
+
+The builder tests candidate pairs ``(a, b)`` with ``a < b`` in
+``COLUMNS`` comparator columns. The anchors are taken in groups of
+``COLUMNS`` consecutive sorted hits: group *g* holds hits ``g*COLUMNS`` up
+to ``min((g+1)*COLUMNS, N) - 1``, and column *c* holds the group's *c*-th
+anchor. For each group, the builder reads its anchors, one a cycle, and
+then streams candidate hits past all columns, one a cycle. Each column
+tests the candidate against its own anchor.
+
+A group's candidates are two ranges of sorted indices. With ``s_lo`` and
+``s_hi`` the sectors of the group's first and last anchors, ``end(s)`` the
+number of hits in sectors up to *s*, and ``start(s) = end(s-1)``:
+
+* range A: from ``g*COLUMNS + 1`` up to ``end(min(s_hi + 1, 63)) - 1``;
+* range B: from ``max(start(s_lo + 7), end of range A + 1)`` up to
+  ``end(min(s_hi + 9, 63)) - 1``, empty when ``s_lo + 7 > 63``.
+
+Range A is streamed first, then range B, each in ascending order. A column
+tests candidate *j* only when ``j`` is greater than its anchor and *j*'s
+sector is the anchor's own or one of its forward neighbours: east
+``(bx+1, by)``, south-west ``(bx-1, by+1)``, south ``(bx, by+1)`` and
+south-east ``(bx+1, by+1)``, where they exist. So every pair of hits in the
+same or adjacent sectors is tested once, and no other pair is tested.
+
+A pair passes when
+
+* ``sep_min^2 <= dx^2 + dy^2 <= sep_max^2``, with ``dx = x_b - x_a`` and
+  ``dy = y_b - y_a``, and
+* ``|t_b - t_a| <= time_win``.
+
+A pair alone has no curvature. The builder measures the chord direction of
+each passing pair, and the CA lanes test local curvature where two entries
+meet at a hit.
+
+Passing pairs of one candidate are taken in ascending column order. A pass
+is accepted when the anchor's degree is below 4, the candidate's degree
+(including passes accepted earlier for the same candidate) is below 4, and
+fewer than ``MAX_SEGMENTS`` (256) segments have been accepted. An accepted
+pass writes two entries: at *a*, in slot ``deg[a]``, with partner *b* and
+direction ``d = dir(dx, dy)``; and at *b*, in slot ``deg[b]``, with partner
+*a* and direction ``(d + 16) mod 32``. Both degrees then rise by one. A
+rejected pass is counted in the dropped-pairs count and costs no cycle.
+
+Entry layout: the entry of hit *h* in slot *s* is held in bank
+``2*(h mod 2) + (s div 2)``, at address ``h div 2``, in bits 15:0 for even
+*s* and 31:16 for odd *s*. The entry is ``{state[2:0], direction[4:0],
+partner[7:0]}``; the builder writes state 1. Slots at or above ``deg[h]``
+hold stale data and are never read as entries. The two entries of one pass
+are written in the same cycle when they fall in different banks, and in two
+cycles when they fall in the same bank.
+
+Direction code: with ``ax = |dx|`` and ``ay = |dy|``, the fine angle of a
+pair ``p >= q >= 0`` is ``f(p, q)``, the number of thresholds
+``T in {25, 78, 137, 210}`` with ``256*q > T*p`` (0 to 4, in steps of
+11.25 degrees). The first-quadrant angle is ``alpha = f(ax, ay)`` when
+``ay <= ax``, else ``alpha = 8 - f(ay, ax)``. The code is ``alpha`` for
+``dx >= 0, dy >= 0``; ``16 - alpha`` for ``dx < 0, dy >= 0``; ``16 + alpha``
+for ``dx < 0, dy < 0``; and ``(32 - alpha) mod 32`` for ``dx >= 0, dy < 0``.
+
+Pair cap: the builder issues at most ``PAIR_CYCLES = 4096 / COLUMNS``
+candidates in the whole event, each of which tests ``COLUMNS`` column slots,
+so at most 4,096 candidate pairs are tested. Before each group and before
+each candidate it checks the count; when the count has reached
+``PAIR_CYCLES``, the build ends, and the hits from the first anchor of the
+current group onwards (``N - g*COLUMNS``) are counted as dropped anchors.
+The event is flagged.
+
+Segment cap: at most 256 segments are accepted, at most four entries a hit.
+Passes beyond either limit are dropped and counted, and the event is
+flagged.
+
+Cellular-automaton generations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generation count is ``G = min(gen_limit, GEN_MAX)``. ``GEN_MAX`` is the
+largest count for which the worst event still fits the bound (below); it is
+4 at 16 columns. A larger ``gen_limit`` is clamped and the event is flagged.
+
+Each hit has an ok bit. Before the first generation, ``ok_0[h]`` is
+``deg[h] >= 2``. An entry is live before generation *g* when its state
+equals *g*. In generation *g* (1 to G), every live entry *e* at hit *h*
+survives when ``ok_{g-1}[h]`` and ``ok_{g-1}[partner(e)]`` are both set; a
+survivor's state becomes ``g + 1``, and an entry that does not survive keeps
+its state. Both entries of a segment use the same two bits, so they stay
+alike.
+
+The turn of an ordered pair of entries *p*, *q* at hit *h* is
+``((dir(q) - dir(p) - 16) mod 32)``, taken as a signed number from -16 to
+15. It is the change of direction of a path that enters *h* from *p*'s
+partner and leaves towards *q*'s partner; a positive turn is a left turn.
+``ok_g[h]`` is set when two different entries *p*, *q* at *h* that survived
+generation *g* have a turn within ``[curv_min, curv_max]``. Around a ring
+traversed counter-clockwise every turn is a small positive number, so ring
+hits keep their ok bits while loose ends and crossing noise lose theirs
+from the outside in.
+
+Lanes: lane *k* serves bank *k*. Lanes 0 and 1 hold the slots of even hits,
+lanes 2 and 3 those of odd hits, so lanes 0 and 1 work in step on hits 0,
+2, 4 and so on, and lanes 2 and 3 in step on hits 1, 3, 5, one cycle later.
+For each hit a lane pair spends one cycle reading the hit's word from each
+of its two banks and one cycle writing them back, so a generation takes
+``N + GEN_TAIL`` cycles. Each hit is one bank read and one bank write in
+each of two banks, which is how the phase is counted.
+
+Claims: in every generation, each hit *h* whose ``ok_g[h]`` is set issues
+one claim. Its target is the partner of the lowest-slot entry *q* for which
+some other surviving entry *p* at *h* gives a turn in the window. The claim
+carries the length ``g + 1`` and the claimer *h*. Claims come one a cycle
+for the whole partition, in hit order, because the two lane pairs are one
+cycle apart.
+
+Owner table
+~~~~~~~~~~~
+
+The owner macro holds one word a hit: ``{valid, length[2:0], 4'b0,
+claimer[7:0]}``. A claim wins over the stored owner when the entry is not
+valid, or its length is greater, or the lengths are equal and its claimer
+is smaller. The longest claim therefore wins each hit, whatever the order
+of the claims.
+
+The update is a read-modify-write that the architecture fixes at five
+cycles from claim to visibility:
+
+=====  =============================================================
+Cycle  Step of a claim issued in cycle *t*
+=====  =============================================================
+t      port A reads the target's word
+t+1    the macro's output is registered at its pins
+t+2    compare and select against the stored word, bypassed as below
+t+3    port B writes the winner
+t+4    a claim issued now reads the new word from the macro
+=====  =============================================================
+
+The claims issued in cycles t+1, t+2 and t+3 read before that write lands.
+At its compare, each claim therefore takes the stored word from the newest
+of the three claims before it that had the same target (the write register
+and two history registers, newest first), and the macro's word only when
+none of them matches. When port A reads the address that port B writes in
+the same cycle, the macro's data is undefined and the bypass is always
+taken. The table takes one claim a cycle.
+
+Chain extraction
+~~~~~~~~~~~~~~~~
+
+After the last generation, a hit whose ``ok_G`` is set is a start
+candidate (none when ``G`` is 0). The extractor takes the lowest-numbered
+candidate that it has not visited as the start *s* of a walk:
+
+1. read the owner word and the coordinates of the current hit, send the
+   hit, and mark it visited;
+2. if the owner word is not valid, or its length is not ``G + 1``, the
+   chain ends open;
+3. with *p* the owner's claimer: if *p* is *s*, the chain ends closed; if
+   *p* is visited, the chain ends open; otherwise *p* becomes the current
+   hit and the walk goes on.
+
+The walk follows each hit's owner, so it runs clockwise round a ring. Each
+step takes two cycles (read, then select and address), and each chain one
+more to find its start. The extractor sends each chain as hit words and
+one chain-end word with the closed flag and the length, and after the last
+chain one event-end word with the event's flags. The fitter drops open
+chains. When the return channel is full the walk stalls; such cycles are
+not counted in the event's cycle figure.
+
+Cycle budget
+~~~~~~~~~~~~
+
+An event's cycles in a partition are counted from the cycle in which the
+loader takes its first word to the cycle of ``disp_done``, without stall
+cycles of the return channel. With W dispatched words (N, or 1 for an empty
+event), ``a_g``, ``m_g`` and ``s_g`` the anchors, candidates and stall cycles
+of group *g*, and ``L_c`` the hits of chain *c*:
+
+.. code-block:: text
+
+   T = W + LOAD_TAIL + 64 + N + SORT_TAIL
+     + sum_g (a_g + m_g + s_g + GROUP_TAIL)
+     + G * (N + GEN_TAIL)
+     + sum_c (1 + 2 * L_c) + EXTRACT_TAIL
+
+A group's stall cycles are ``sum_j max(0, w_j - 1)``, where ``w_j`` adds 1
+for each pass accepted for candidate *j* whose two entries lie in different
+banks, and 2 for one whose entries share a bank. The tails are constants of
+``rrf_pkg``, which the model reads.
+
+Worst 256-hit event at 16 columns (tails 2, 3, 4, 4, 4; top turn-round 16
+cycles between ``disp_done`` and the next event's first word):
+
+=====================================  ========  =====================================
+Phase                                  Cycles    Bound
+=====================================  ========  =====================================
+load                                   258       256 words
+sector starts                          64        64 sectors
+sort                                   259       256 hits
+anchors                                256       every hit is an anchor once
+pair streaming                         256       pair cap, 4,096 / ``COLUMNS``
+group tails                            64        16 groups
+write stalls                           512       at most 256 segments, 2 cycles each
+generations                            1,040     G = 4, 260 each
+extraction                             772       at most 256 hits and 256 chains
+top turn-round                         16
+**total**                              **3,497** bound 3,444 + 4,096 / 16 = 3,700
+=====================================  ========  =====================================
+
+``GEN_MAX`` is derived from the same sum in ``rrf_pkg``, for any
+``COLUMNS``. The core sustains one event every ``(3,444 + 4,096 /
+COLUMNS) / 4`` cycles, 925 at 16 columns, because events go to the four
+partitions in turn.
+
+Fitter
+------
+
+Chains are fitted with integer arithmetic, which the model reproduces bit
+for bit. A chain is fitted when it is closed and has at least ``min_hits``
+hits (never fewer than 3); other chains are dropped and counted.
+
+With ``(x_0, y_0)`` the chain's first hit, ``u = x - x_0`` and ``v = y - y_0``,
+the fitter accumulates over the chain's *n* hits:
+``Su, Sv, Suu, Svv, Suv``, ``Sr = Suu + Svv``, ``Sur = sum u*(u^2+v^2)`` and
+``Svr = sum v*(u^2+v^2)``. ``Sur`` and ``Svr`` need 40 bits. Then:
+
+.. code-block:: text
+
+   A = n*Suu - Su^2        B = n*Suv - Su*Sv       C = n*Svv - Sv^2
+   P = n*Sur - Su*Sr       Q = n*Svr - Sv*Sr
+   det   = A*C - B^2
+   num_x = P*C - Q*B       num_y = A*Q - B*P
+   qx = floor(num_x / det) qy = floor(num_y / det)      (one divide, both quotients)
+   cx2 = 2*x_0 + qx        cy2 = 2*y_0 + qy             (centre in half units)
+   c_num = Sr - qx*Su - qy*Sv
+   r2 = floor((qx^2 + qy^2) / 4) + floor(c_num * RECIP[n] / 65536)
+   RECIP[n] = floor(65536 / n)
+
+This is the algebraic (Kasa) circle fit with the constant term eliminated;
+``qx`` and ``qy`` are twice the centre's offset from the first hit. The fit
+is invalid, and the chain dropped, when ``det <= 0``, when ``qx`` or ``qy``
+lies outside -8,192 to 8,191, when ``cx2`` or ``cy2`` lies outside the
+14-bit signed range, or when ``r2 < 0``. ``r2`` above 65,535 is held at
+65,535 and the saturated flag is set. ``floor`` rounds towards minus
+infinity.
+
+The fitter accumulates one hit a cycle and hands each finished chain to the
+solver, which works while the next chain accumulates. The solver takes at
+most 64 cycles a chain, so chains of 32 hits or more never stall the
+partitions. Events with many short chains can hold the return channels and
+slow the core; the bound above then no longer holds, and the cycle figure
+of each partition still counts only its own work.
+
+The fitter holds each record back until it knows whether another record of
+the same event follows, so the end-of-event flag always sits on the last
+record, even when the event's last chain is dropped.
+
+Memory BIST
+-----------
+
+Every macro has a BIST engine inside its wrapper that runs March C- through
+the macro's BIST ports and compresses every read word into a 32-bit MISR:
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+Word 0 is all zeros and word 1 all ones (16 bits on the owner macro, whose
+reads enter the MISR zero-extended). The two-port macro is written on port
+B and read on port A. Each read is compared with its expected word, and any
+difference sets the engine's fail bit. The MISR starts at zero and steps as
+``misr' = {misr[30:0], 1'b0} ^ (misr[31] ? 32'h0040_0007 : 0) ^ data``. A
+good macro therefore gives a fixed signature, which the model computes.
+
+BIST is a state of the core. The ``clk`` domain takes a start only after it
+has seen the TAP's start bit low since ``rst_n`` ended, so a start bit that
+powers up high cannot start BIST. While BIST runs, the functional logic is
+held in reset, so every port refuses transfers, and when every engine is
+done the core returns through reset. Done, fail and the 28 signatures then
+stay static until the next reset or start. The wrapper keeps ``MEN`` and
+``BIST_MEN`` at 0 in the cycle before and the cycle after each change of
+``BIST_EN``, and holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` at 0 while the
+internal scan enable is 1.
+
+Only the done bit and the signature-ready bit cross to ``tck``, each
+through a synchronizer; fail and the signatures are static before done
+rises, and done qualifies their capture. The TAP selects one signature at a
+time. The selected engine's MISR is shifted serially along the strip into a
+32-bit holding register at the west end, and the ready bit rises when it is
+complete. No wide bus runs along the strip.
+
+Signature numbers: 0 to 3 are the event-buffer slots; ``4 + 6*k + m`` is
+macro *m* of partition *k*, with m = 0 the coordinate macro, 1 the owner
+macro and 2 to 5 segment banks 0 to 3.
+
+Test
+----
+
+Full scan has 20 chains, balanced within 10%: chains 0 to 3 in the top and
+``4k`` to ``4k+3`` in partition *k*. No chain ends on a synchronizer's
+first stage. A TAP instruction sets the test-mode bit, which enters the
+``clk`` domain through a synchronizer off the chains. The internal scan
+enable is ``scan_en`` while that bit is set and 0 otherwise. It is formed
+once at the west end and reaches every scan cell and clock-gate test enable
+as a buffered net with no register, timed in ``shift``, where 24 ns remain
+after the 16 ns input delay. Scan data between the west pins and the
+partitions is not registered either.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register; its
+instructions are listed in the interface specification. The core has no
+boundary-scan register, because it has no pads. The test logic follows the
+lecture notes on combinational testability and scan design (scan design
+rules), the ASIC Test slides (memory BIST, LFSR and MISR compression) and
+the course notes on testing sequential circuits (test access port).
+
+Floorplan
+---------
+
+The die is a strip of about 4.5 to 1 between the hit-collection block
+(north) and the trigger-decision block (south). The first estimate is
+5,370 by 1,195 um; the outline is fixed at RTL freeze from the measured
+cell areas at 62% utilization.
+
+==================  ==========================================  ====================
+Region              Place                                       First size
+==================  ==========================================  ====================
+top strip           north edge, full width                      about 245 um high, 62%
+partitions 0 to 3   side by side west to east, below the strip  about 1,310 by 930 um, 62%
+channels            between partitions                          30 um at most
+margins             west, east and south                        about 15 um
+==================  ==========================================  ====================
+
+The six macros of a partition take 305,000 um2. In the top strip each slot
+macro and its dispatch logic sit above their partition, pins facing south;
+the hit input, the fitter and the AHB slave sit at the centre and the TAP,
+test-mode logic and scan ports at the west end. The hit write bus, the four
+chain-return channels, the configuration bus and the BIST control run along
+the strip with a register stage for each partition pitch; a valid/ready
+channel that crosses such a stage uses a skid buffer. The ring-record bus
+runs down the channel between partitions 1 and 2.
+
+In a partition the six macros form rows along the south edge, two a row,
+pins facing the logic, with channels of at least 40 um where rows face each
+other. Logic sits in the northern part next to the pins. All partition pins
+sit on the north edge, on Metal2 and Metal4.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every functional partition pin is registered on both sides of the boundary,
+so a path across it runs from a register in one level to a register in the
+other over at most one partition pitch of wire. Each level takes 35% of the
+period (2.26 ns) as the outside delay of its pins, which leaves each side
+65% for its own clock-to-output or wire and setup. The partition's clock
+insertion delay is published in its timing views, and the top's tree is
+balanced to it.
+
+Power grid
+----------
+
+VDD and VSS each enter at five taps on the north edge, at about one tenth,
+three tenths, five tenths, seven tenths and nine tenths of the width, where
+the chip's TopMetal2 trunks end. The top's TopMetal2 straps carry power
+only. A partition has Metal1 rails, Metal5 straps over its macros (which
+take supply on Metal4) and TopMetal1 straps, which are its supply pins. The
+top joins those pins from TopMetal2 and carries its own grid in the strip
+and the channels.
+
+TopMetal1 runs north to south, so a partition's current travels the whole
+height of the partition in its own TopMetal1 straps. The partition's drop
+analysis is therefore fed only at the north ends of those straps, and the
+top's only at the five taps. The drop limit of 2% at 1.25 times the peak
+workload's power is 1.6% at the workload's own power, shared as 0.6% for
+the top and 1.0% for the partition. The grid keeps the same pitch and width
+in the south, although that is farthest from the taps.
+
+Timing hazards
+--------------
+
+==================================  ============================================================
+Hazard                              Treatment
+==================================  ============================================================
+macro read access of 5.1 to 5.3 ns  output register at the pins, macro clock early, no logic after ``DOUT``
+owner update loop                   five cycles, compare and select in one cycle, bypass from three claims
+fitter accumulators (40 bits)       products registered ahead of the adders, accumulators split in two halves
+buses along a 5 mm strip            a register stage for each partition pitch
+clock tree across the strip         the top's tree balanced to the partitions' published insertion delay
+port budgets                        every port registered next to its pin, except as listed in the interface
+scan enable                         buffered net from the west end, no register, timed in ``shift``
+==================================  ============================================================
