@@ -73,7 +73,7 @@ Bits     Field        Meaning
 =======  ===========  ==========================================================
 63       ``eoe``      last record of the event
 62       ``no_ring``  the event has no ring; every field below 62 but ``capped`` and ``event`` is 0
-61       ``capped``   the event hit a cap: more than 256 hits, the pair cap, the segment cap or the generation clamp
+61       ``capped``   on the event's last record: the event hit a cap: more than 256 hits, the pair cap, the segment cap or the generation clamp
 60       ``sat``      ``r2`` was held at 65,535
 59:52    ``event``    event number, low 8 bits
 51:44    ``hits``     hits in the ring's chain, held at 255

@@ -198,6 +198,14 @@ each candidate it checks the count; when the count has reached
 current group onwards (``N - g*COLUMNS``) are counted as dropped anchors.
 The event is flagged.
 
+The cap is tight for full events. Range A of every group also streams the
+group's own later anchors, so a 256-hit event spends up to 240 of its 256
+candidate cycles on pairs inside groups. Rings spread over many sectors
+therefore reach the pair cap, and only events whose rings are compact in
+sector order are searched in full. The workload of the testbench is such an
+event; the counter ``ANCHORS_DROP`` shows how often real data reaches the
+cap.
+
 Segment cap: at most 256 segments are accepted, at most four entries a hit.
 Passes beyond either limit are dropped and counted, and the event is
 flagged.
@@ -205,7 +213,8 @@ flagged.
 Cellular-automaton generations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The generation count is ``G = min(gen_limit, GEN_MAX)``. ``GEN_MAX`` is the
+The generation count is ``G = min(gen_limit, GEN_MAX)``, with ``gen_limit``
+taken as an unsigned number. ``GEN_MAX`` is the
 largest count for which the worst event still fits the bound (below); it is
 4 at 16 columns. A larger ``gen_limit`` is clamped and the event is flagged.
 
@@ -222,7 +231,8 @@ The turn of an ordered pair of entries *p*, *q* at hit *h* is
 15. It is the change of direction of a path that enters *h* from *p*'s
 partner and leaves towards *q*'s partner; a positive turn is a left turn.
 ``ok_g[h]`` is set when two different entries *p*, *q* at *h* that survived
-generation *g* have a turn within ``[curv_min, curv_max]``. Around a ring
+generation *g* have a turn within ``[curv_min, curv_max]``; both bounds are
+5-bit signed numbers, like the turn. Around a ring
 traversed counter-clockwise every turn is a small positive number, so ring
 hits keep their ok bits while loose ends and crossing noise lose theirs
 from the outside in.
@@ -316,7 +326,7 @@ for each pass accepted for candidate *j* whose two entries lie in different
 banks, and 2 for one whose entries share a bank. The tails are constants of
 ``rrf_pkg``, which the model reads.
 
-Worst 256-hit event at 16 columns (tails 2, 3, 4, 4, 4; top turn-round 16
+Worst 256-hit event at 16 columns (tails 2, 3, 4, 5, 6; top turn-round 16
 cycles between ``disp_done`` and the next event's first word):
 
 =====================================  ========  =====================================
@@ -329,10 +339,10 @@ anchors                                256       every hit is an anchor once
 pair streaming                         256       pair cap, 4,096 / ``COLUMNS``
 group tails                            64        16 groups
 write stalls                           512       at most 256 segments, 2 cycles each
-generations                            1,040     G = 4, 260 each
-extraction                             772       at most 256 hits and 256 chains
+generations                            1,044     G = 4, 261 each
+extraction                             774       at most 256 hits and 256 chains
 top turn-round                         16
-**total**                              **3,497** bound 3,444 + 4,096 / 16 = 3,700
+**total**                              **3,503** bound 3,444 + 4,096 / 16 = 3,700
 =====================================  ========  =====================================
 
 ``GEN_MAX`` is derived from the same sum in ``rrf_pkg``, for any
