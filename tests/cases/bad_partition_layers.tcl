@@ -4,7 +4,9 @@ set sdc_file constraints/rrf_partition.sdc
 set block_views {}
 
 # Floorplan
-# The width is the partition pitch of the top strip; the height follows from the cell area.
+# The width is the pitch of the top strip: (5360 - 2 x 15 margin - 3 x 30 channel) / 4 = 1310 um.
+# The height is (cells at their scan twins' size x repair growth + 305,000 um2 of SRAMs) / 62% / core width;
+# the first real netlist (40,300 cells, 675,000 um2 so) gave 1,217 um of core.
 set die_width 1310.0
 set core_margin 5.0
 set target_utilization 0.62

@@ -1,0 +1,138 @@
+# Macro placement, keep-outs and row cuts
+
+source [file dirname [info script]]/common.tcl
+load_stage 2_1_floorplan
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc place_at {inst x y orient} {
+    global core_left core_bottom
+    set x [expr {$core_left + [snap [expr {$x - $core_left}] 0.48]}]
+    set y [expr {$core_bottom + floor(($y - $core_bottom) / 3.78 + 1e-6) * 3.78}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    puts "placed [$inst getName] ([[$inst getMaster] getName]) at $x $y $orient"
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+set srams [concat [insts_of RM_IHPSG13_1P_*] [insts_of RM_IHPSG13_2P_*]]
+
+if {$level eq "rrf_partition"} {
+    # Fill the rows from the north: two single-port macros, then the two-port one beside the next
+    set singles [insts_of RM_IHPSG13_1P_*]
+    set doubles [insts_of RM_IHPSG13_2P_*]
+    set order [concat [lrange $singles 0 1] $doubles [lrange $singles 2 end]]
+    set rows {}
+    for {set row 0} {$row < $macro_rows} {incr row} {
+        lappend rows [lrange $order [expr {2 * $row}] [expr {2 * $row + 1}]]
+    }
+    set rows [lreverse $rows]
+
+    # Stack the rows from the south edge, each row centred
+    set y $core_bottom
+    set channels {}
+    set left $core_right
+    set right $core_left
+    foreach row $rows {
+        set row_width [expr {($macro_gap) * ([llength $row] - 1)}]
+        set row_height 0.0
+        foreach inst $row {
+            lassign [size_of $inst] width height
+            set row_width [expr {$row_width + $width}]
+            set row_height [expr {max($row_height, $height)}]
+        }
+        set x [expr {($core_left + $core_right - $row_width) / 2}]
+        set left [expr {min($left, $x)}]
+        set right [expr {max($right, $x + $row_width)}]
+        foreach inst $row {
+            lassign [size_of $inst] width height
+            place_at $inst $x $y $macro_orient
+            set x [expr {$x + $width + $macro_gap}]
+        }
+        set top [expr {$y + $row_height}]
+        set y [expr {$core_bottom + [snap_up [expr {$top + $macro_channel - $core_bottom}] 3.78]}]
+        lappend channels [list $top $y]
+    }
+    foreach channel $channels {
+        lappend spans [list $left [lindex $channel 0] $right [lindex $channel 1]]
+    }
+    set channels [lrange $spans 0 end-1]
+} else {
+    # Partitions side by side from the west, in name order
+    # Keep them on the site grid, so that no channel grows past its limit
+    set parts [insts_of rrf_partition]
+    set x [expr {ceil($side_margin / 0.48) * 0.48}]
+    set channel [expr {floor($part_channel / 0.48) * 0.48}]
+    foreach part $parts {
+        lassign [size_of $part] width height
+        place_macro -macro_name [$part getName] -location [list $x $south_margin] -orientation R0
+        puts "placed [$part getName] at $x $south_margin R0"
+        set x [expr {$x + $width + $channel}]
+    }
+
+    # Slot macro k above partition k, flush with the north edge, pins facing south
+    foreach sram $srams part $parts {
+        if {$sram eq "" || $part eq ""} {
+            continue
+        }
+        lassign [size_of $sram] width height
+        set centre [expr {([[$part getBBox] xMin] + [[$part getBBox] xMax]) / 2.0}]
+        place_at $sram [expr {[microns $centre] - $width / 2}] [expr {$core_top - $height}] $slot_orient
+    }
+    set channels {}
+}
+
+# Fix the macros and keep cells off them
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
+
+# Leave the outer margins beside and below the partitions free of rows
+set parts [insts_of rrf_partition]
+if {[llength $parts]} {
+    set west [[[lindex $parts 0] getBBox] xMin]
+    set east [[[lindex $parts end] getBBox] xMax]
+    set south [[[lindex $parts 0] getBBox] yMin]
+    set north [[[lindex $parts 0] getBBox] yMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $north && ([$box xMax] <= $west || [$box xMin] >= $east || [$box yMax] <= $south)} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
+
+# Keep-outs round the SRAMs
+foreach inst $srams {
+    set box [$inst getBBox]
+    set x1 [expr {max([microns [$box xMin]] - $macro_halo, $core_left)}]
+    set y1 [expr {max([microns [$box yMin]] - $macro_halo, $core_bottom)}]
+    set x2 [expr {min([microns [$box xMax]] + $macro_halo, $core_right)}]
+    set y2 [expr {min([microns [$box yMax]] + $macro_halo, $core_top)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+}
+
+# Thin out the channels between rows, so that the pins there keep room for wires
+foreach channel [expr {$channel_density < 100 ? $channels : {}}] {
+    create_blockage -region $channel -max_density $channel_density
+}
+
+save_stage 2_2_macros

@@ -1,0 +1,26 @@
+# Global placement, design repair and a first timing repair
+
+source [file dirname [info script]]/common.tcl
+load_stage 3_2_scan_stitch
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set report $out/place_timing.txt
+file delete $report
+
+global_placement -timing_driven -density $place_density -skip_initial_place -random_seed 1
+estimate_parasitics -placement
+report_stage_timing $report "after global placement"
+
+# Buffer long and heavy nets, the scan enable among them
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing $report "after design repair"
+
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage_timing $report "after timing repair"
+
+report_design_area
+save_stage 3_3_place

@@ -1,0 +1,65 @@
+# Top settings
+
+set sdc_file constraints/rrf_core.sdc
+set block_views [list $::env(PARTITION_VIEWS)/rrf_partition]
+
+# Floorplan
+# Partitions west to east below a strip along the north edge. The width is 4 partitions, 3 channels and
+# 2 margins. The strip makes the free area (die less partitions) hold the cells and slot SRAMs at 62%:
+# strip = ((cells + SRAMs) / 0.62 + 4 x partition area) / width - partition height - south margin,
+# at least the slot SRAM's 119 um with its keep-out and read band.
+set side_margin 15.0
+set south_margin 15.0
+set part_channel 30.0
+set strip_least 160.0
+set core_margin 2.0
+set target_utilization 0.62
+# Repair buffers and resizing added 10% to the cell area of the first placed top
+set repair_growth 1.10
+set routing_layers Metal2-TopMetal1
+
+# Macros: slot k above partition k, pins facing south
+set macro_halo 10.0
+set block_halo 2.0
+set slot_orient R0
+set channel_density 100
+
+# Pins: shares of each edge
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_sides {
+    {hit_* top 0.45 0.52}
+    {clk top 0.52 0.53}
+    {rst_n top 0.53 0.54}
+    {ahb_* top 0.55 0.66}
+    {ring_* bottom 0.47 0.53}
+    {t* strip 0.55 0.95}
+    {scan_* strip 0.05 0.55}
+}
+
+# Power grid: Metal1 rails and TopMetal1 straps in the strip and channels, TopMetal2 straps east to west
+# over everything, joined to the partitions' TopMetal1 pins. Five taps a net on the north edge.
+set grid_pin_layers {}
+set strap_width 5.0
+set strap_pitch 65.0
+set strap_offset 20.0
+set trunk_width 10.0
+set trunk_pitch 60.0
+set trunk_offset 10.0
+set macro_strap_width 4.0
+set macro_strap_pitch 20.0
+set taps {0.1 0.3 0.5 0.7 0.9}
+set tap_width 10.0
+set tap_spacing 5.0
+
+# Placement
+set place_density 0.65
+set read_band 24.0
+
+# Scan: chains 0 to 3 of the top, run from the west edge
+set scan_chains 4
+set scan_first_chain 0
+set scan_pin_edge west
+set scan_band 20.0
+set scan_exclude {}
+set sync_first_stage *stage1_q*

@@ -1,0 +1,83 @@
+# Supply taps on the north edge, at shares of the width
+
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+set width [[$block getDieArea] dx]
+set north [[$block getDieArea] yMax]
+set half [dbu [expr {$tap_width / 2}]]
+set spacing [dbu $tap_spacing]
+
+# The northmost TopMetal2 strap of each net
+set straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDX] > [$box getDY]} {
+                lappend straps [list [$box yMax] $name $swire $box]
+            }
+        }
+    }
+}
+set straps [lsort -integer -decreasing -index 0 $straps]
+lassign [lindex $straps 0] - outer outer_swire outer_box
+foreach strap $straps {
+    if {[lindex $strap 1] ne $outer} {
+        lassign $strap - inner inner_swire inner_box
+        break
+    }
+}
+
+# Tap centres: the outer net at each share, the inner net two tap widths east of it
+set centres [dict create]
+foreach share $taps {
+    set x [expr {round($share * $width)}]
+    dict lappend centres $outer $x
+    dict lappend centres $inner [expr {$x + 4 * $half}]
+}
+
+# Open the outer strap where the inner net's stubs cross it, with the vias there
+set y1 [$outer_box yMin]
+set y2 [$outer_box yMax]
+set x1 [$outer_box xMin]
+set x2 [$outer_box xMax]
+set gaps [lmap x [dict get $centres $inner] {list [expr {$x - $half - $spacing}] [expr {$x + $half + $spacing}]}]
+foreach box [$outer_swire getWires] {
+    if {![$box isVia] || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+    }
+    foreach gap $gaps {
+        if {[$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1]} {
+            odb::dbSBox_destroy $box
+            break
+        }
+    }
+}
+odb::dbSBox_destroy $outer_box
+set from $x1
+foreach gap [lsort -integer -index 0 $gaps] {
+    odb::dbSBox_create $outer_swire $layer $from $y1 [lindex $gap 0] $y2 STRIPE
+    set from [lindex $gap 1]
+}
+odb::dbSBox_create $outer_swire $layer $from $y1 $x2 $y2 STRIPE
+
+# Stubs from the straps to the edge, and a pin at the end of each
+foreach name [list $outer $inner] swire [list $outer_swire $inner_swire] box [list $outer_box $inner_box] bottom [list $y1 [$inner_box yMin]] {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+    }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    foreach x [dict get $centres $name] {
+        odb::dbSBox_create $swire $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $north STRIPE
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$north - 2 * $half}] [expr {$x + $half}] $north
+        $pin setPlacementStatus FIRM
+    }
+    puts "$name taps at x [lmap x [dict get $centres $name] {microns $x}] um on the north edge"
+}
