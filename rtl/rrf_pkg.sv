@@ -3,7 +3,7 @@
 package rrf_pkg;
 
   // sizing
-  localparam int COLUMNS      = 16;
+  localparam int COLUMNS      = 4;
   localparam int MAX_HITS     = 256;
   localparam int SECTORS      = 64;
   localparam int SLOTS        = 4;
@@ -12,12 +12,12 @@ package rrf_pkg;
   localparam int GROUPS_MAX   = (MAX_HITS + COLUMNS - 1) / COLUMNS;
 
   // fixed phase tails, in cycles
-  localparam int LOAD_TAIL    = 2;
+  localparam int LOAD_TAIL    = 0;
   localparam int PREFIX_CYCLES = 64;
-  localparam int SORT_TAIL    = 3;
-  localparam int GROUP_TAIL   = 4;
-  localparam int GEN_TAIL     = 4;
-  localparam int EXTRACT_TAIL = 4;
+  localparam int SORT_TAIL    = 4;
+  localparam int GROUP_TAIL   = (COLUMNS < 4) ? 8 - COLUMNS : 4;
+  localparam int GEN_TAIL     = 5;
+  localparam int EXTRACT_TAIL = 6;
   localparam int TOP_TURN     = 16;
 
   // event bound from dispatch to dispatch

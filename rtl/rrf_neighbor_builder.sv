@@ -1,0 +1,859 @@
+// Neighbor builder
+
+module rrf_neighbor_builder
+  import rrf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     start,
+  input  logic [8:0]               n_hits,
+  input  logic [SECTORS-1:0][8:0]  sector_end,
+  input  logic [7:0]               sep_min,
+  input  logic [7:0]               sep_max,
+  input  logic [7:0]               time_win,
+
+  output logic                     coord_men,
+  output logic [7:0]               coord_addr,
+  // the spare bits of a coordinate word are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]              coord_dout,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic [3:0]               bank_men,
+  output logic [3:0][7:0]          bank_addr,
+  output logic [3:0][31:0]         bank_din,
+  output logic [3:0][31:0]         bank_bm,
+
+  output logic [MAX_HITS-1:0][2:0] deg,
+
+  output logic                     done,
+  output logic [8:0]               anchors_dropped,
+  output logic [11:0]              pairs_dropped,
+  output logic                     pair_capped,
+  output logic                     seg_capped
+);
+
+  // Cycles from the last candidate read to its last entry write: macro 2,
+  // columns 3, acceptance 1, direction 2.
+  localparam int DRAIN = 8;
+
+  // The next group's first anchor is read this many cycles after the last
+  // candidate read. Its coordinates then load after the writer has taken the
+  // old anchors for the last candidate, and its degree after that
+  // candidate's degree has been written. The rest of the drain, DRAIN -
+  // GROUP_GAP, comes once at the end of the build, also for N = 0.
+  localparam int GROUP_GAP = 4;
+
+  // With fewer than four anchors the range ends arrive after the first
+  // candidate that may lie beyond range A, so such groups wait.
+  localparam int WAIT_CYCLES = (COLUMNS < 4) ? 4 - COLUMNS : 0;
+
+  localparam int GROUP_BITS = (GROUPS_MAX > 1) ? $clog2(GROUPS_MAX) : 1;
+  localparam int PREFIX_LEVELS = $clog2(COLUMNS);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ANCHOR,
+    WAIT,
+    CAND,
+    TAIL
+  } state_t;
+
+  // item on its way from the coordinate macro to the columns
+  typedef struct packed {
+    logic       valid;
+    logic       anchor;
+    logic [7:0] index;
+    logic [8:0] rel;
+  } item_t;
+
+  // candidate behind the columns
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  index;
+    logic [8:0]  rel;
+    logic [2:0]  degree;
+    logic [19:0] xy;
+  } stream_t;
+
+  // entry writes of one pass
+  typedef struct packed {
+    logic        write_a;
+    logic        write_b;
+    logic [7:0]  hit_a;
+    logic [7:0]  hit_b;
+    logic [1:0]  slot_a;
+    logic [1:0]  slot_b;
+    logic [19:0] xy_a;
+    logic [19:0] xy_b;
+  } select_t;
+
+  typedef struct packed {
+    logic       write_a;
+    logic       write_b;
+    logic [7:0] hit_a;
+    logic [7:0] hit_b;
+    logic [1:0] slot_a;
+    logic [1:0] slot_b;
+    logic [7:0] p;
+    logic [7:0] q;
+    logic       neg_x;
+    logic       neg_y;
+    logic       swap;
+  } angle_t;
+
+  // sequence
+  state_t                 state_q;
+  logic [8:0]             base_q;
+  logic [4:0]             count_q;
+  logic                   last_q;
+  logic                   stop_q;
+  logic [8:0]             cand_q;
+  logic                   in_b_q;
+  logic [8:0]             a_end_q;
+  logic [8:0]             lo_end_q;
+  logic [8:0]             b_end_q;
+  logic                   b_none_q;
+  logic [5:0]             s_hi_q;
+  logic                   hi_step_q;
+  logic [11:0]            issued_q;
+  logic [15:0]            sep_min_sq_q;
+  logic [15:0]            sep_max_sq_q;
+
+  // results
+  logic [8:0]             anchors_dropped_q;
+  logic [11:0]            pairs_dropped_q;
+  logic                   pair_capped_q;
+  logic                   seg_capped_q;
+  logic [8:0]             seg_left_q;
+  logic [4:0]             rejected_q;
+
+  // stream
+  item_t                  read_q;
+  item_t                  out_q;
+  item_t                  skid_q;
+  logic [27:0]            skid_hit_q;
+  stream_t                stage1_q;
+  stream_t                stage2_q;
+  stream_t                stage3_q;
+  logic                   freeze_q;
+  logic                   stream_clk;
+
+  // writer
+  logic [COLUMNS-1:0]      pend_mask_q;
+  logic [COLUMNS-1:0]      pend_same_q;
+  logic [COLUMNS-1:0][1:0] pend_slot_q;
+  logic [7:0]              pend_base_q;
+  logic [1:0]              pend_slot_b_q;
+  logic [1:0]              pend_pass_q;
+  logic                    pend_half_q;
+  logic [7:0]              pend_hit_q;
+  logic [19:0]             pend_xy_q;
+  select_t                 select_q;
+  angle_t                  angle_q;
+
+  // degrees
+  logic [MAX_HITS-1:0][2:0] deg_q;
+  logic [COLUMNS-1:0][2:0]  anchor_deg_q;
+  logic                     deg_write_q;
+  logic [GROUP_BITS-1:0]    col_group_q;
+  logic [4:0]               col_anchors_q;
+  logic                     col_valid_q;
+  logic [7:0]               deg_index_q;
+  logic [2:0]               deg_value_q;
+
+  logic                    running;
+  logic                    advance;
+  logic [8:0]              remain;
+  logic [4:0]              anchors;
+  logic                    last_group;
+  logic                    first_anchor;
+  logic                    group_next;
+  logic                    build_end;
+  logic                    cap_group;
+
+  logic                    anchor_read;
+  logic                    a_more;
+  logic [8:0]              b_start;
+  logic                    b_first;
+  logic                    b_more;
+  logic                    have;
+  logic [8:0]              cand_addr;
+  logic                    cap_now;
+  logic                    cand_read;
+  item_t                   issue;
+
+  item_t                   head;
+  logic [27:0]             head_hit;
+  logic                    take;
+  logic                    take_skid;
+  logic                    take_out;
+  logic [5:0]              head_sector;
+  logic                    first_head;
+  logic                    last_head;
+  logic                    group_head;
+  logic [8:0]              head_remain;
+  logic [5:0]              lookup_sector;
+  logic [8:0]              lookup;
+  logic [2:0]              head_deg;
+
+  logic [COLUMNS-1:0]      anchor_load;
+  logic [COLUMNS-1:0]      anchor_valid;
+  logic [COLUMNS-1:0]      col_pass;
+  logic [COLUMNS-1:0][9:0] anchor_x;
+  logic [COLUMNS-1:0][9:0] anchor_y;
+
+  logic [COLUMNS-1:0]      passing;
+  logic [COLUMNS-1:0]      eligible;
+  logic [COLUMNS-1:0][2:0] earlier;
+  logic [2:0]              eligible_total;
+  logic [4:0]              pass_total;
+  logic [2:0]              room_hit;
+  logic [2:0]              room_seg;
+  logic [2:0]              room;
+  logic [COLUMNS-1:0]      accept;
+  logic [2:0]              accepted;
+  logic [COLUMNS-1:0]      same_bank;
+  logic [COLUMNS-1:0]      is_cand;
+
+  logic                    op_valid;
+  logic [COLUMNS-1:0]      op_onehot;
+  logic [4:0]              op_column;
+  logic                    op_same;
+  logic [1:0]              op_slot_a;
+  logic [19:0]             op_xy_a;
+  logic                    op_finish;
+  logic [4:0]              pend_ops;
+
+  logic [10:0]             dx;
+  logic [10:0]             dy;
+  logic [7:0]              abs_x;
+  logic [7:0]              abs_y;
+  logic [15:0]             q_scaled;
+  logic [15:0]             p_wide;
+  logic [2:0]              fine;
+  logic [3:0]              alpha;
+  logic [4:0]              code;
+  logic [15:0]             entry_a;
+  logic [15:0]             entry_b;
+  logic [1:0]              bank_a;
+  logic [1:0]              bank_b;
+
+  logic                    deg_clear;
+  logic                    write_back;
+
+  // saturating count of passes, 0 to 4
+  function automatic logic [2:0] add_sat4(input logic [2:0] left, input logic [2:0] right);
+    logic [3:0] sum;
+    sum = {1'b0, left} + {1'b0, right};
+    return (sum > 4'd4) ? 3'd4 : sum[2:0];
+  endfunction
+
+  function automatic logic [2:0] min3(input logic [2:0] left, input logic [2:0] right);
+    return (left < right) ? left : right;
+  endfunction
+
+  // group geometry
+  assign running    = state_q != IDLE;
+  assign advance    = running && !freeze_q;
+  assign remain     = n_hits - base_q;
+  assign last_group = remain <= 9'(COLUMNS);
+  assign anchors    = last_group ? remain[4:0] : 5'(COLUMNS);
+
+  // issue reads of anchors, then of the candidates in ranges A and B
+  assign first_anchor = (state_q == IDLE && start && n_hits != 9'd0) || (state_q == ANCHOR && count_q == 5'd0 && !freeze_q);
+  assign anchor_read  = (state_q == IDLE && start && n_hits != 9'd0) || (state_q == ANCHOR && !freeze_q);
+
+  assign a_more    = !in_b_q && cand_q < a_end_q;
+  assign b_start   = (lo_end_q > a_end_q) ? lo_end_q : a_end_q;
+  assign b_first   = !in_b_q && !a_more && !b_none_q && b_start < b_end_q;
+  assign b_more    = in_b_q && cand_q < b_end_q;
+  assign have      = a_more || b_first || b_more;
+  assign cand_addr = b_first ? b_start : cand_q;
+  assign cap_now   = have && issued_q >= 12'(PAIR_CYCLES);
+  assign cand_read = state_q == CAND && !freeze_q && have && !cap_now;
+
+  always_comb begin
+    issue.valid  = anchor_read || cand_read;
+    issue.anchor = anchor_read;
+    if (anchor_read) begin
+      issue.index = 8'(base_q + 9'(count_q));
+      issue.rel   = 9'(count_q);
+    end else begin
+      issue.index = cand_addr[7:0];
+      issue.rel   = cand_addr - base_q;
+    end
+  end
+
+  assign coord_men  = issue.valid;
+  assign coord_addr = issue.index;
+
+  // The tail counts from the first cycle without a read. The next group
+  // starts after GROUP_GAP tail cycles unless the pair cap has been reached;
+  // the build ends after DRAIN.
+  assign cap_group  = !last_q && !stop_q && issued_q >= 12'(PAIR_CYCLES);
+  assign group_next = state_q == TAIL && !freeze_q && count_q == 5'(GROUP_GAP - 1)
+                   && !last_q && !stop_q && !cap_group;
+  assign build_end  = state_q == TAIL && !freeze_q && count_q == 5'(DRAIN - 1);
+
+  assign done = build_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q           <= IDLE;
+      base_q            <= '0;
+      count_q           <= '0;
+      last_q            <= 1'b0;
+      stop_q            <= 1'b0;
+      cand_q            <= '0;
+      in_b_q            <= 1'b0;
+      issued_q          <= '0;
+      anchors_dropped_q <= '0;
+      pair_capped_q     <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (start) begin
+            issued_q          <= '0;
+            anchors_dropped_q <= '0;
+            pair_capped_q     <= 1'b0;
+            stop_q            <= 1'b0;
+            if (n_hits == 9'd0) begin
+              state_q <= TAIL;
+              count_q <= 5'(GROUP_GAP + 1);
+              last_q  <= 1'b1;
+            end else begin
+              if (anchors == 5'd1) begin
+                state_q <= (WAIT_CYCLES > 0) ? WAIT : CAND;
+                count_q <= '0;
+              end else begin
+                state_q <= ANCHOR;
+                count_q <= 5'd1;
+              end
+            end
+          end
+        end
+        ANCHOR: begin
+          if (!freeze_q) begin
+            if (count_q == anchors - 5'd1) begin
+              state_q <= (WAIT_CYCLES > 0) ? WAIT : CAND;
+              count_q <= '0;
+            end else begin
+              count_q <= count_q + 5'd1;
+            end
+          end
+        end
+        WAIT: begin
+          if (!freeze_q) begin
+            if (count_q == 5'(WAIT_CYCLES - 1)) begin
+              state_q <= CAND;
+              count_q <= '0;
+            end else begin
+              count_q <= count_q + 5'd1;
+            end
+          end
+        end
+        CAND: begin
+          if (!freeze_q) begin
+            if (cand_read) begin
+              cand_q   <= cand_addr + 9'd1;
+              in_b_q   <= in_b_q | b_first;
+              issued_q <= issued_q + 12'd1;
+            end else begin
+              state_q <= TAIL;
+              count_q <= 5'd1;
+              if (cap_now) begin
+                stop_q            <= 1'b1;
+                pair_capped_q     <= 1'b1;
+                anchors_dropped_q <= remain;
+              end
+            end
+          end
+        end
+        TAIL: begin
+          if (!freeze_q) begin
+            if (group_next) begin
+              state_q <= ANCHOR;
+              base_q  <= base_q + 9'(COLUMNS);
+              count_q <= '0;
+            end else if (build_end) begin
+              state_q <= IDLE;
+              base_q  <= '0;
+              count_q <= '0;
+            end else begin
+              count_q <= count_q + 5'd1;
+            end
+            if (count_q == 5'(GROUP_GAP - 1) && cap_group) begin
+              stop_q            <= 1'b1;
+              pair_capped_q     <= 1'b1;
+              anchors_dropped_q <= remain - 9'(COLUMNS);
+            end
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+
+      // ranges open on the group's first anchor read
+      if (first_anchor) begin
+        last_q <= last_group;
+        cand_q <= base_q + 9'd1;
+        in_b_q <= 1'b0;
+      end
+    end
+  end
+
+  // Range ends come from the sector ends of the first and last anchors as
+  // their coordinates arrive. The last group needs none: range A runs to the
+  // last hit and range B is empty.
+  assign head_sector   = {head_hit[19:17], head_hit[9:7]};
+  assign first_head    = take && head.anchor && head.rel == 9'd0 && !last_q;
+  assign last_head     = take && head.anchor && head.rel == 9'(anchors - 5'd1) && !last_q;
+  assign group_head    = take && head.anchor && head.rel == 9'd0;
+  assign head_remain   = n_hits - {1'b0, head.index};
+  assign lookup_sector = hi_step_q ? ((s_hi_q > 6'd54) ? 6'd63 : s_hi_q + 6'd9)
+                       : first_head ? ((head_sector > 6'd57) ? 6'd63 : head_sector + 6'd6)
+                       : ((head_sector == 6'd63) ? 6'd63 : head_sector + 6'd1);
+  assign lookup        = sector_end[lookup_sector];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_end_q   <= '0;
+      lo_end_q  <= '0;
+      b_end_q   <= '0;
+      b_none_q  <= 1'b0;
+      s_hi_q    <= '0;
+      hi_step_q <= 1'b0;
+    end else begin
+      hi_step_q <= last_head;
+      if (first_anchor) begin
+        a_end_q  <= last_group ? n_hits : base_q + 9'(anchors);
+        b_none_q <= last_group;
+      end else if (last_head) begin
+        a_end_q <= lookup;
+        s_hi_q  <= head_sector;
+      end
+      if (first_head) begin
+        lo_end_q <= lookup;
+        b_none_q <= head_sector > 6'd56;
+      end
+      if (hi_step_q) begin
+        b_end_q <= lookup;
+      end
+    end
+  end
+
+  // separation window squared
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sep_min_sq_q <= '0;
+      sep_max_sq_q <= '0;
+    end else if (state_q == IDLE && start) begin
+      sep_min_sq_q <= {8'd0, sep_min} * {8'd0, sep_min};
+      sep_max_sq_q <= {8'd0, sep_max} * {8'd0, sep_max};
+    end
+  end
+
+  // Reads land two cycles after their request. A read that lands while the
+  // stream is frozen pushes the waiting item into the skid register.
+  assign head      = skid_q.valid ? skid_q : out_q;
+  assign head_hit  = skid_q.valid ? skid_hit_q : coord_dout[27:0];
+  assign take      = head.valid && advance;
+  assign take_skid = take && skid_q.valid;
+  assign take_out  = take && !skid_q.valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q     <= '0;
+      out_q      <= '0;
+      skid_q     <= '0;
+      skid_hit_q <= '0;
+    end else begin
+      read_q <= issue;
+      if (read_q.valid) begin
+        out_q <= read_q;
+      end else if (take_out) begin
+        out_q.valid <= 1'b0;
+      end
+      if (read_q.valid && out_q.valid && !take_out) begin
+        skid_q     <= out_q;
+        skid_hit_q <= coord_dout[27:0];
+      end else if (take_skid) begin
+        skid_q.valid <= 1'b0;
+      end
+    end
+  end
+
+  // degree of the item at the head
+  assign head_deg = deg_q[head.index];
+
+  // comparator columns
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    assign anchor_load[c]  = take && head.anchor && head.rel == 9'(c);
+    assign anchor_valid[c] = col_anchors_q > 5'(c);
+
+    rrf_comparator_column #(
+      .INDEX (c)
+    ) u_column (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .anchor_load  (anchor_load[c]),
+      .anchor_valid (anchor_valid[c]),
+      .advance      (advance),
+      .hit          (head_hit),
+      .hit_test     (head.valid && !head.anchor),
+      .hit_rel      (head.rel),
+      .time_win     (time_win),
+      .sep_min_sq   (sep_min_sq_q),
+      .sep_max_sq   (sep_max_sq_q),
+      .pass         (col_pass[c]),
+      .anchor_x     (anchor_x[c]),
+      .anchor_y     (anchor_y[c])
+    );
+  end
+
+  // candidate index, degree and position beside the columns
+  rrf_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n) begin
+      stage1_q <= '0;
+      stage2_q <= '0;
+      stage3_q <= '0;
+    end else begin
+      stage1_q.valid  <= head.valid && !head.anchor;
+      stage1_q.index  <= head.index;
+      stage1_q.rel    <= head.rel;
+      stage1_q.degree <= head_deg;
+      stage1_q.xy     <= head_hit[19:0];
+      stage2_q        <= stage1_q;
+      stage3_q        <= stage2_q;
+    end
+  end
+
+  // Accept the passes of a candidate in column order, as many as the
+  // candidate's degree and the segment count allow, skipping full anchors.
+  assign passing  = col_pass & {COLUMNS{stage3_q.valid}};
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_full
+    assign eligible[c] = passing[c] && !anchor_deg_q[c][2];
+    assign is_cand[c]  = stage3_q.valid && stage3_q.rel == 9'(c);
+  end
+
+  always_comb begin
+    logic [COLUMNS-1:0][2:0] level;
+    level = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      level[c] = {2'b00, eligible[c]};
+    end
+    for (int l = 0; l < PREFIX_LEVELS; l++) begin
+      for (int c = COLUMNS - 1; c >= 0; c--) begin
+        if (c >= (1 << l)) begin
+          level[c] = add_sat4(level[c], level[c - (1 << l)]);
+        end
+      end
+    end
+    earlier[0] = 3'd0;
+    for (int c = 1; c < COLUMNS; c++) begin
+      earlier[c] = level[c-1];
+    end
+    eligible_total = level[COLUMNS-1];
+  end
+
+  always_comb begin
+    pass_total = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      pass_total = pass_total + 5'(passing[c]);
+    end
+  end
+
+  assign room_hit = 3'd4 - stage3_q.degree;
+  assign room_seg = (seg_left_q[8:2] != 7'd0) ? 3'd4 : seg_left_q[2:0];
+  assign room     = min3(room_hit, room_seg);
+  assign accepted = min3(eligible_total, room);
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_accept
+    logic slot_b_high;
+
+    // bit 1 of the candidate's slot, its degree plus the passes ahead
+    assign slot_b_high  = stage3_q.degree[1] ^ earlier[c][1] ^ (stage3_q.degree[0] & earlier[c][0]);
+    assign accept[c]    = eligible[c] && earlier[c] < room;
+    assign same_bank[c] = accept[c] && stage3_q.rel[0] == 1'(c % 2)
+                       && anchor_deg_q[c][1] == slot_b_high;
+  end
+
+  // degrees of the group's anchors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      anchor_deg_q <= '0;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (anchor_load[c]) begin
+          anchor_deg_q[c] <= head_deg;
+        end else if (advance && accept[c]) begin
+          anchor_deg_q[c] <= anchor_deg_q[c] + 3'd1;
+        end else if (advance && is_cand[c]) begin
+          anchor_deg_q[c] <= anchor_deg_q[c] + accepted;
+        end
+      end
+    end
+  end
+
+  // segments still free and dropped passes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_left_q      <= 9'(MAX_SEGMENTS);
+      rejected_q      <= '0;
+      pairs_dropped_q <= '0;
+      seg_capped_q    <= 1'b0;
+    end else if (state_q == IDLE && start) begin
+      seg_left_q      <= 9'(MAX_SEGMENTS);
+      rejected_q      <= '0;
+      pairs_dropped_q <= '0;
+      seg_capped_q    <= 1'b0;
+    end else begin
+      rejected_q <= advance ? pass_total - 5'(accepted) : 5'd0;
+      if (advance) begin
+        seg_left_q <= seg_left_q - 9'(accepted);
+      end
+      if (rejected_q != 5'd0) begin
+        seg_capped_q    <= 1'b1;
+        pairs_dropped_q <= (pairs_dropped_q > 12'd4095 - 12'(rejected_q)) ? 12'd4095
+                         : pairs_dropped_q + 12'(rejected_q);
+      end
+    end
+  end
+
+  // The writer takes one candidate's passes a cycle each, two when both
+  // entries share a bank, and freezes the stream for the extra cycles.
+  assign op_valid  = pend_mask_q != '0;
+  assign op_onehot = pend_mask_q & (~pend_mask_q + 1'b1);
+  assign op_same   = (op_onehot & pend_same_q) != '0;
+  assign op_finish = !op_same || pend_half_q;
+
+  always_comb begin
+    op_column = '0;
+    op_slot_a = '0;
+    op_xy_a   = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (op_onehot[c]) begin
+        op_column = op_column | 5'(c);
+        op_slot_a = op_slot_a | pend_slot_q[c];
+        op_xy_a   = op_xy_a | {anchor_y[c], anchor_x[c]};
+      end
+    end
+  end
+
+  always_comb begin
+    pend_ops = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      pend_ops = pend_ops + 5'(pend_mask_q[c]) + 5'(pend_mask_q[c] & pend_same_q[c]);
+    end
+    pend_ops = pend_ops - 5'(pend_half_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freeze_q      <= 1'b0;
+      pend_mask_q   <= '0;
+      pend_same_q   <= '0;
+      pend_slot_q   <= '0;
+      pend_slot_b_q <= '0;
+      pend_base_q   <= '0;
+      pend_pass_q   <= '0;
+      pend_half_q   <= 1'b0;
+      pend_hit_q    <= '0;
+      pend_xy_q     <= '0;
+    end else if (freeze_q) begin
+      freeze_q    <= pend_ops > 5'd2;
+      pend_half_q <= op_same && !pend_half_q;
+      if (op_finish) begin
+        pend_mask_q <= pend_mask_q & ~op_onehot;
+        pend_pass_q <= pend_pass_q + 2'd1;
+      end
+    end else begin
+      freeze_q      <= advance && (accepted > 3'd1 || same_bank != '0);
+      pend_mask_q   <= advance ? accept : '0;
+      pend_same_q   <= same_bank;
+      pend_pass_q   <= '0;
+      pend_half_q   <= 1'b0;
+      pend_slot_b_q <= stage3_q.degree[1:0];
+      pend_base_q   <= stage3_q.index - stage3_q.rel[7:0];
+      pend_hit_q    <= stage3_q.index;
+      pend_xy_q     <= stage3_q.xy;
+      for (int c = 0; c < COLUMNS; c++) begin
+        pend_slot_q[c] <= anchor_deg_q[c][1:0];
+      end
+    end
+  end
+
+  // one pass a cycle towards the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      select_q.write_a <= op_valid && (!op_same || !pend_half_q);
+      select_q.write_b <= op_valid && (!op_same || pend_half_q);
+      select_q.hit_a   <= pend_base_q + 8'(op_column);
+      select_q.hit_b   <= pend_hit_q;
+      select_q.slot_a  <= op_slot_a;
+      select_q.slot_b  <= pend_slot_b_q + pend_pass_q;
+      select_q.xy_a    <= op_xy_a;
+      select_q.xy_b    <= pend_xy_q;
+    end
+  end
+
+  // chord from anchor to candidate, folded into the first octant
+  assign dx    = {1'b0, select_q.xy_b[9:0]} - {1'b0, select_q.xy_a[9:0]};
+  assign dy    = {1'b0, select_q.xy_b[19:10]} - {1'b0, select_q.xy_a[19:10]};
+  assign abs_x = dx[10] ? 8'(~dx + 11'd1) : dx[7:0];
+  assign abs_y = dy[10] ? 8'(~dy + 11'd1) : dy[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      angle_q <= '0;
+    end else begin
+      angle_q.write_a <= select_q.write_a;
+      angle_q.write_b <= select_q.write_b;
+      angle_q.hit_a   <= select_q.hit_a;
+      angle_q.hit_b   <= select_q.hit_b;
+      angle_q.slot_a  <= select_q.slot_a;
+      angle_q.slot_b  <= select_q.slot_b;
+      angle_q.neg_x   <= dx[10];
+      angle_q.neg_y   <= dy[10];
+      angle_q.swap    <= abs_y > abs_x;
+      angle_q.p       <= (abs_y > abs_x) ? abs_y : abs_x;
+      angle_q.q       <= (abs_y > abs_x) ? abs_x : abs_y;
+    end
+  end
+
+  // direction code from the fine angle and the quadrant
+  assign q_scaled = {angle_q.q, 8'd0};
+  assign p_wide   = {8'd0, angle_q.p};
+  assign fine     = 3'(q_scaled > p_wide * 16'd25)
+                  + 3'(q_scaled > p_wide * 16'd78)
+                  + 3'(q_scaled > p_wide * 16'd137)
+                  + 3'(q_scaled > p_wide * 16'd210);
+  assign alpha    = angle_q.swap ? 4'd8 - {1'b0, fine} : {1'b0, fine};
+
+  always_comb begin
+    case ({angle_q.neg_x, angle_q.neg_y})
+      2'b00:   code = {1'b0, alpha};
+      2'b10:   code = 5'd16 - {1'b0, alpha};
+      2'b11:   code = 5'd16 + {1'b0, alpha};
+      default: code = 5'd0 - {1'b0, alpha};
+    endcase
+  end
+
+  assign entry_a = {3'd1, code, angle_q.hit_b};
+  assign entry_b = {3'd1, code ^ 5'h10, angle_q.hit_a};
+  assign bank_a  = {angle_q.hit_a[0], angle_q.slot_a[1]};
+  assign bank_b  = {angle_q.hit_b[0], angle_q.slot_b[1]};
+
+  // Both entries of a pass go out together unless they share a bank.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (angle_q.write_a && bank_a == 2'(k)) begin
+        bank_men[k]  = 1'b1;
+        bank_addr[k] = {1'b0, angle_q.hit_a[7:1]};
+        bank_din[k]  = {entry_a, entry_a};
+        bank_bm[k]   = angle_q.slot_a[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      end else begin
+        bank_men[k]  = angle_q.write_b && bank_b == 2'(k);
+        bank_addr[k] = {1'b0, angle_q.hit_b[7:1]};
+        bank_din[k]  = {entry_b, entry_b};
+        bank_bm[k]   = angle_q.slot_b[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      end
+    end
+  end
+
+  // Degree counters are cleared at the start and take each candidate's new
+  // degree a cycle after its acceptance. The anchor degrees of the group in
+  // the columns go back when the next group's first anchor arrives, and at
+  // the end of the build.
+  assign deg_clear  = state_q == IDLE && start;
+  assign write_back = col_valid_q && (group_head || build_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || deg_clear) begin
+      col_valid_q   <= 1'b0;
+      col_group_q   <= '0;
+      col_anchors_q <= '0;
+    end else if (group_head) begin
+      col_valid_q   <= 1'b1;
+      col_group_q   <= col_group_q + GROUP_BITS'(col_valid_q);
+      col_anchors_q <= (head_remain > 9'(COLUMNS)) ? 5'(COLUMNS) : head_remain[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deg_write_q <= 1'b0;
+      deg_index_q <= '0;
+      deg_value_q <= '0;
+    end else begin
+      deg_write_q <= advance && accepted != 3'd0;
+      deg_index_q <= stage3_q.index;
+      deg_value_q <= stage3_q.degree + accepted;
+    end
+  end
+
+  // Each counter has its own clock gate, since it changes a few times an
+  // event and a gate is cheaper than a hold multiplexer for three bits.
+  for (genvar g = 0; g < GROUPS_MAX; g++) begin : g_deg_group
+    localparam int FIRST = g * COLUMNS;
+    localparam int SIZE  = (FIRST + COLUMNS > MAX_HITS) ? MAX_HITS - FIRST : COLUMNS;
+
+    logic group_here;
+
+    assign group_here = write_back && col_group_q == GROUP_BITS'(g);
+
+    for (genvar e = 0; e < SIZE; e++) begin : g_hit
+      logic       deg_clk;
+      logic       back_here;
+      logic       hit_here;
+      logic [2:0] deg_one_q;
+
+      assign back_here = group_here && col_anchors_q > 5'(e);
+      assign hit_here  = deg_write_q && deg_index_q == 8'(FIRST + e);
+
+      rrf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (deg_clear | back_here | hit_here | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (deg_clk)
+      );
+
+      always_ff @(posedge deg_clk) begin
+        if (!rst_n || deg_clear) begin
+          deg_one_q <= '0;
+        end else if (back_here) begin
+          deg_one_q <= anchor_deg_q[e];
+        end else begin
+          deg_one_q <= deg_value_q;
+        end
+      end
+
+      assign deg_q[FIRST + e] = deg_one_q;
+    end
+  end
+
+  assign deg             = deg_q;
+  assign anchors_dropped = anchors_dropped_q;
+  assign pairs_dropped   = pairs_dropped_q;
+  assign pair_capped     = pair_capped_q;
+  assign seg_capped      = seg_capped_q;
+
+  // check that at most one read waits beside the output register
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(skid_q.valid && !take_skid && read_q.valid && out_q.valid && !take_out));
+
+endmodule

@@ -1,0 +1,184 @@
+// IEEE 1149.1 test access port
+
+module rrf_tap
+  import rrf_pkg::*;
+(
+  input  logic        tck,
+  input  logic        trst_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  output logic        tdo_oe,
+  output logic        test_mode,
+  output logic        bist_start,
+  output logic [4:0]  sig_select,
+  output logic        sig_request,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic        sig_ready,
+  input  logic [31:0] sig_data
+);
+
+  // controller states
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET = 4'd0,
+    RUN_TEST_IDLE    = 4'd1,
+    SELECT_DR        = 4'd2,
+    CAPTURE_DR       = 4'd3,
+    SHIFT_DR         = 4'd4,
+    EXIT1_DR         = 4'd5,
+    PAUSE_DR         = 4'd6,
+    EXIT2_DR         = 4'd7,
+    UPDATE_DR        = 4'd8,
+    SELECT_IR        = 4'd9,
+    CAPTURE_IR       = 4'd10,
+    SHIFT_IR         = 4'd11,
+    EXIT1_IR         = 4'd12,
+    PAUSE_IR         = 4'd13,
+    EXIT2_IR         = 4'd14,
+    UPDATE_IR        = 4'd15
+  } tap_state_t;
+
+  // instructions
+  localparam logic [3:0] IR_IDCODE      = 4'b0001;
+  localparam logic [3:0] IR_TEST_MODE   = 4'b0010;
+  localparam logic [3:0] IR_BIST_START  = 4'b0011;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0100;
+  localparam logic [3:0] IR_SIG_SELECT  = 4'b0101;
+  localparam logic [3:0] IR_SIG_DATA    = 4'b0110;
+
+  tap_state_t  state_q;
+  tap_state_t  state_next;
+  logic [3:0]  ir_shift_q;
+  logic [3:0]  ir_q;
+  logic [31:0] dr_q;
+  logic [31:0] dr_capture;
+  logic [31:0] dr_shifted;
+  logic        test_mode_q;
+  logic        start_q;
+  logic [4:0]  select_q;
+  logic        request_q;
+  logic        tdo_q;
+  logic        tdo_oe_q;
+
+  // next controller state
+  always_comb begin
+    case (state_q)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state_q <= TEST_LOGIC_RESET;
+    end else begin
+      state_q <= state_next;
+    end
+  end
+
+  // instruction register
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_shift_q <= 4'b0001;
+      ir_q       <= IR_IDCODE;
+    end else begin
+      case (state_q)
+        TEST_LOGIC_RESET: ir_q <= IR_IDCODE;
+        CAPTURE_IR:       ir_shift_q <= 4'b0001;
+        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
+        UPDATE_IR:        ir_q <= ir_shift_q;
+        default:          ;
+      endcase
+    end
+  end
+
+  // Capture fail and the signature only when done and ready say they are
+  // static; both cross from clk without a synchronizer.
+  always_comb begin
+    case (ir_q)
+      IR_IDCODE:      dr_capture = IDCODE;
+      IR_TEST_MODE:   dr_capture = {31'b0, test_mode_q};
+      IR_BIST_START:  dr_capture = {31'b0, start_q};
+      IR_BIST_STATUS: dr_capture = {29'b0, sig_ready, bist_fail & bist_done, bist_done};
+      IR_SIG_SELECT:  dr_capture = {27'b0, select_q};
+      IR_SIG_DATA:    dr_capture = sig_ready ? sig_data : 32'b0;
+      default:        dr_capture = 32'b0;
+    endcase
+  end
+
+  // shift towards bit 0, tdi enters at the register's length
+  always_comb begin
+    case (ir_q)
+      IR_IDCODE:      dr_shifted = {tdi, dr_q[31:1]};
+      IR_SIG_DATA:    dr_shifted = {tdi, dr_q[31:1]};
+      IR_BIST_STATUS: dr_shifted = {29'b0, tdi, dr_q[2:1]};
+      IR_SIG_SELECT:  dr_shifted = {27'b0, tdi, dr_q[4:1]};
+      default:        dr_shifted = {31'b0, tdi};
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      dr_q <= '0;
+    end else if (state_q == CAPTURE_DR) begin
+      dr_q <= dr_capture;
+    end else if (state_q == SHIFT_DR) begin
+      dr_q <= dr_shifted;
+    end
+  end
+
+  // update the test bits
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      test_mode_q <= 1'b0;
+      start_q     <= 1'b0;
+      select_q    <= '0;
+      request_q   <= 1'b0;
+    end else if (state_q == UPDATE_DR) begin
+      case (ir_q)
+        IR_TEST_MODE: test_mode_q <= dr_q[0];
+        IR_BIST_START: start_q <= dr_q[0];
+        IR_SIG_SELECT: begin
+          select_q  <= dr_q[4:0];
+          request_q <= ~request_q;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // drive tdo on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q    <= 1'b0;
+      tdo_oe_q <= 1'b0;
+    end else begin
+      tdo_q    <= (state_q == SHIFT_IR) ? ir_shift_q[0] : dr_q[0];
+      tdo_oe_q <= (state_q == SHIFT_IR) | (state_q == SHIFT_DR);
+    end
+  end
+
+  assign tdo         = tdo_q;
+  assign tdo_oe      = tdo_oe_q;
+  assign test_mode   = test_mode_q;
+  assign bist_start  = start_q;
+  assign sig_select  = select_q;
+  assign sig_request = request_q;
+
+endmodule
