@@ -27,8 +27,25 @@ partition     ``rrf_partition``  4       6                    hit loader, neighb
 ============  =================  ======  ===================  ===================
 
 The partition's sizing parameter ``COLUMNS`` (comparator columns, 2 to 18) is a
-constant of ``rrf_pkg``. Its value is set from the first synthesis, as the
-value whose partition cell count comes nearest 26,000 (see ``runs/``).
+constant of ``rrf_pkg``, set to 4 from the first synthesis (run record
+``runs/2026-12-22-sizing.rst``). Each column costs about 840 cells, and no
+value reaches the estimate of 26,000 cells:
+
+=======  ======  =========  ===========================================
+Columns  Cells   Registers  Scan chains against the top's 1,159 flops
+=======  ======  =========  ===========================================
+2        28,608  4,105      1,026 a chain, 13% apart: outside 10%
+4        30,274  4,276      1,069 a chain, 8% apart
+8        34,016  4,619
+12       37,121  4,963
+16       40,631  5,306      1,327 a chain, 14% apart: outside 10%
+=======  ======  =========  ===========================================
+
+Two columns come nearest 26,000, but the partition's four chains would then
+be 13% shorter than the top's, and the 20 chains must balance within 10%.
+Four columns is the nearest value that keeps the chains balanced. The top
+has about 31,900 cells against its estimate of 28,000, because the fitter's
+multiplier, divider and accumulators take 22,000.
 
 Clocks, modes and resets
 ------------------------
@@ -52,6 +69,9 @@ with these exceptions:
 * the AHB response registers ``ahb_hreadyout`` and ``ahb_hresp``, which have
   no reset, because they must answer the fabric while the core is in reset;
 * the TAP and its registers on ``tck``, which set up the test itself.
+* the BIST run, done and fail registers at the partition boundary and in the
+  SRAM wrappers' engines, which clear with ``bist_run`` instead, because the
+  functional reset is held while BIST runs.
 
 The reset tree is pipelined. ``rst_n`` enters ``rrf_reset_sync`` (two stages),
 the top registers the result once more in front of each partition and once
@@ -216,7 +236,7 @@ Cellular-automaton generations
 The generation count is ``G = min(gen_limit, GEN_MAX)``, with ``gen_limit``
 taken as an unsigned number. ``GEN_MAX`` is the
 largest count for which the worst event still fits the bound (below); it is
-4 at 16 columns. A larger ``gen_limit`` is clamped and the event is flagged.
+4 at the chosen 4 columns, and also at 16. A larger ``gen_limit`` is clamped and the event is flagged.
 
 Each hit has an ok bit. Before the first generation, ``ok_0[h]`` is
 ``deg[h] >= 2``. An entry is live before generation *g* when its state
@@ -326,28 +346,33 @@ for each pass accepted for candidate *j* whose two entries lie in different
 banks, and 2 for one whose entries share a bank. The tails are constants of
 ``rrf_pkg``, which the model reads.
 
-Worst 256-hit event at 16 columns (tails 2, 3, 4, 5, 6; top turn-round 16
-cycles between ``disp_done`` and the next event's first word):
+Worst 256-hit event at the chosen 4 columns (tails 0, 4, 4, 5 and 6; a
+top turn-round of 16 cycles between ``disp_done`` and the next event's
+first word):
 
 =====================================  ========  =====================================
 Phase                                  Cycles    Bound
 =====================================  ========  =====================================
-load                                   258       256 words
+load                                   256       256 words
 sector starts                          64        64 sectors
-sort                                   259       256 hits
+sort and build drain                   260       256 hits
 anchors                                256       every hit is an anchor once
-pair streaming                         256       pair cap, 4,096 / ``COLUMNS``
-group tails                            64        16 groups
+pair streaming                         1,024     pair cap, 4,096 / ``COLUMNS``
+group tails                            256       64 groups
 write stalls                           512       at most 256 segments, 2 cycles each
 generations                            1,044     G = 4, 261 each
 extraction                             774       at most 256 hits and 256 chains
 top turn-round                         16
-**total**                              **3,503** bound 3,444 + 4,096 / 16 = 3,700
+**total**                              **4,462** bound 3,444 + 4,096 / 4 = 4,468
 =====================================  ========  =====================================
+
+At 16 columns the same sum is 3,502 against 3,700. Below 4 columns a group
+waits ``4 - COLUMNS`` more cycles after its anchors, because the ends of its
+ranges are not known earlier, so ``GROUP_TAIL`` is ``8 - COLUMNS`` there.
 
 ``GEN_MAX`` is derived from the same sum in ``rrf_pkg``, for any
 ``COLUMNS``. The core sustains one event every ``(3,444 + 4,096 /
-COLUMNS) / 4`` cycles, 925 at 16 columns, because events go to the four
+COLUMNS) / 4`` cycles, 1,117 at 4 columns and 925 at 16, because events go to the four
 partitions in turn.
 
 Fitter

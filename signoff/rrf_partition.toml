@@ -1,0 +1,46 @@
+# Ring-finder partition, hardened once and placed four times
+include = "signoff/rrf_partition.limits.toml"
+design = "designs/rrf_partition.json"
+
+[files]
+synth = "build/flow/rrf_partition/synth/rrf_partition.v"
+def = "build/flow/rrf_partition/3_3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rrf_partition.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrf_partition.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Port budgets of the specification's partition section: every functional
+# pin is registered on both sides, and each level takes 35% of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
