@@ -23,7 +23,7 @@ COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk
 .PHONY: synth-rrf_partition synth-rrf_core floorplan-rrf_partition floorplan-rrf_core
 .PHONY: place-rrf_partition place-rrf_core views early-rrf_partition early-rrf_core
 
-all: ci-flow check-floorplan
+all: ci-flow check-floorplan pictures
 
 synth: synth-rrf_partition synth-rrf_core
 floorplan: floorplan-rrf_partition floorplan-rrf_core
@@ -117,3 +117,25 @@ clean-flow:
 	rm -rf $(PART) $(TOP)
 
 FORCE:
+
+# Sign-off of the function: lock, design, bench and mutants at each level
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+.PHONY: signoff-function ci pictures
+
+signoff-function:
+	signoff run $(SIGNOFF_DIR)/rrf_partition.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
+		--out build/signoff/function_rrf_partition
+	signoff run $(SIGNOFF_DIR)/rrf_core.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
+		--out build/signoff/function_rrf_core
+
+# Layout pictures of the placed levels, for the documents
+pictures: $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART)/3_3_place.def PICTURE_WIDTH=900 \
+		PICTURE_PNG=doc/images/rrf_partition_place.png openroad -exit -no_splash flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/3_3_place.def PICTURE_WIDTH=1200 \
+		PICTURE_LEFS=$(VIEWS)/rrf_partition.lef \
+		PICTURE_PNG=doc/images/rrf_core_place.png openroad -exit -no_splash flow/picture.tcl
+
+# What CI runs
+ci: model-check signoff-function ci-flow early check-floorplan check-floorplan-selftest

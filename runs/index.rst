@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is setup at the slow
+corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty, after the
+placement-stage repair; hold is not judged before the clock tree. Area is
+the die. The records below give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - place-c16
+     - partition
+     - placement
+     - +0.258
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.624
+   * - place-c16
+     - top
+     - placement
+     - +0.301
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7.800
+   * - sizing
+     - partition
+     - synthesis at 2 to 16 columns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.727 to 0.889 (cells and macros)
+   * - place-c4
+     - partition
+     - placement
+     - +0.217
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.342
+   * - place-c4
+     - top
+     - placement
+     - +0.308
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6.686
+
+Records
+-------
+
+.. toctree::
+
+   2026-12-22-place-c16
+   2026-12-22-sizing
+   2026-12-22-place-c4
