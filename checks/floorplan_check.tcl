@@ -269,12 +269,11 @@ set scan_total 0
 set stray 0
 foreach inst [insts_of sg13g2_sdf*] {
     incr scan_total
-    lassign [source_of [[$inst findITerm SCE] getNet]] driver net
-    if {$driver ne $root} {
+    if {[buffered_source [[$inst findITerm SCE] getNet]] ne $enable} {
         incr stray
     }
 }
-verdict [expr {$stray == 0}] "every scan cell on the buffered scan enable" "$scan_total cells, $stray elsewhere"
+verdict [expr {$stray == 0}] "every scan cell on the buffered scan enable, same polarity" "$scan_total cells, $stray elsewhere"
 
 # The scan cell whose SCD a net reaches, through buffers and inverters
 proc next_scan_cell {net} {

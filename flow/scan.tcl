@@ -67,7 +67,20 @@ proc scan_enable_net {} {
         return [port_net scan_en]
     }
     set net [[[lindex $parts 0] findITerm scan_en] getNet]
-    lindex [source_of $net] 1
+    buffered_source $net
+}
+
+# Walk back through buffers only: an inverter would flip the enable, and
+# synthesis builds the AND of scan_en and test mode as a NAND and an inverter.
+proc buffered_source {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[input_pin [$driver getInst]] getNet]
+    }
+    return $net
 }
 
 proc q_net {inst} {
