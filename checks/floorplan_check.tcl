@@ -269,7 +269,7 @@ set scan_total 0
 set stray 0
 foreach inst [insts_of sg13g2_sdf*] {
     incr scan_total
-    if {[buffered_source [[$inst findITerm SCE] getNet]] ne $enable} {
+    if {[inversions_from [[$inst findITerm SCE] getNet] $enable] != 0} {
         incr stray
     }
 }

@@ -67,20 +67,56 @@ proc scan_enable_net {} {
         return [port_net scan_en]
     }
     set net [[[lindex $parts 0] findITerm scan_en] getNet]
-    buffered_source $net
+    same_polarity_source $net
 }
 
-# Walk back through buffers only: an inverter would flip the enable, and
-# synthesis builds the AND of scan_en and test mode as a NAND and an inverter.
-proc buffered_source {net} {
+# Walk back through buffers and inverters and return the net nearest the
+# root that has the polarity of the start net. Synthesis builds the AND of
+# scan_en and test mode as a NAND and an inverter, so the root net itself is
+# inverted at the top.
+proc same_polarity_source {net} {
+    set parity 0
+    set found $net
     while {$net ne "NULL"} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-            return $net
+        if {$driver eq "NULL"} {
+            break
         }
-        set net [[input_pin [$driver getInst]] getNet]
+        set inst [$driver getInst]
+        if {[is_inverter $inst]} {
+            set parity [expr {1 - $parity}]
+        } elseif {![is_buffer $inst]} {
+            break
+        }
+        set net [[input_pin $inst] getNet]
+        if {$parity == 0} {
+            set found $net
+        }
     }
-    return $net
+    return $found
+}
+
+# Number of inverters between a net and a net it is driven from, or -1 when
+# the walk through buffers and inverters does not reach it
+proc inversions_from {net target} {
+    set parity 0
+    while {$net ne "NULL"} {
+        if {$net eq $target} {
+            return $parity
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return -1
+        }
+        set inst [$driver getInst]
+        if {[is_inverter $inst]} {
+            set parity [expr {1 - $parity}]
+        } elseif {![is_buffer $inst]} {
+            return -1
+        }
+        set net [[input_pin $inst] getNet]
+    }
+    return -1
 }
 
 proc q_net {inst} {
