@@ -6,6 +6,8 @@ include tools/tools.mk
 
 # Simulation, model and bench targets
 -include tb/bench.mk model/model.mk
+-include tools/eqcheck.mk
+-include tools/scan.mk
 
 # Each tool call takes all the threads
 .NOTPARALLEL:
@@ -138,4 +140,5 @@ pictures: $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
 		PICTURE_PNG=doc/images/rrf_core_place.png openroad -exit -no_splash flow/picture.tcl
 
 # What CI runs
-ci: model-check signoff-function ci-flow early check-floorplan check-floorplan-selftest
+ci: model-check signoff-function ci-flow early check-floorplan check-floorplan-selftest \
+	equiv equiv-selftest scan-shift scan-shift-selftest bist-netlist

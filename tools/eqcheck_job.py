@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# Equivalence job for one level
+
+import argparse
+import json
+import os
+import re
+import sys
+
+
+# Output ports become plain wires, in the header and the declarations
+def drop_ports(text, ports):
+    end = text.index(");")
+    header, body = text[:end], text[end:]
+    for port in ports:
+        header, count = re.subn(r",\s*%s\b" % re.escape(port), "", header, count=1)
+        if not count:
+            header, count = re.subn(r"\b%s\s*,\s*" % re.escape(port), "", header, count=1)
+        body, declared = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+%s\s*;" % re.escape(port),
+                                 r"\1wire\2 %s;" % port, body, count=1, flags=re.M)
+        if not count or not declared:
+            sys.exit("eqcheck_job: no output port %s in the netlist" % port)
+    return header + body
+
+
+# The first NAND2 that feeds a flip-flop's D pin becomes a NOR2
+def change_one_gate(text):
+    data_nets = set(re.findall(r"\.D\(([^()\s]+)\s*\)", text))
+    for match in re.finditer(r"^(\s*)sg13g2_nand2_1(\s+)(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        output = re.search(r"\.Y\(([^()\s]+)\s*\)", match.group(4))
+        if output and output.group(1) in data_nets:
+            print("eqcheck_job: %s (sg13g2_nand2_1) becomes sg13g2_nor2_1" % match.group(3))
+            start = match.start() + len(match.group(1))
+            return text[:start] + "sg13g2_nor2_1" + text[start + len("sg13g2_nand2_1"):]
+    sys.exit("eqcheck_job: no NAND2 before a flip-flop to change")
+
+
+def quoted(items):
+    return "[" + ", ".join("'%s'" % item for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--drop-port", action="append", default=[])
+    parser.add_argument("--hold", action="append", default=[])
+    parser.add_argument("--wall", type=int, default=900)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--change-gate", action="store_true")
+    args = parser.parse_args()
+
+    with open(args.design) as stream:
+        design = json.load(stream)
+    top = design["top"]
+    clocks = [clock["port"] for clock in design["clocks"]]
+
+    # Candidate copy one folder below the work folder
+    os.makedirs(os.path.join(args.work, "in"), exist_ok=True)
+    with open(args.netlist) as stream:
+        text = stream.read()
+    text = drop_ports(text, args.drop_port)
+    if args.change_gate:
+        text = change_one_gate(text)
+    with open(os.path.join(args.work, "in", "netlist.v"), "w") as stream:
+        stream.write(text)
+
+    # Job file
+    held = ", ".join("%s: %s" % tuple(item.split("=")) for item in args.hold)
+    lines = [
+        "input_paths:",
+        "  - ['in/reference.v', 'in/reference.v.boxes']",
+        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        "verilog_design1_top: '%s'" % top,
+        "verilog_design2_top: '%s'" % top,
+        "liberty_files: %s" % quoted(os.path.realpath(lib) for lib in args.lib),
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: %s" % quoted(clocks),
+        "constants: {%s}" % held,
+        "threads: %d" % args.threads,
+        "budget_wall_s: %d" % args.wall,
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+
+    # Clock crossings are left to the sign-off
+    if len(clocks) > 1:
+        lines.append("control_rule: off")
+    with open(os.path.join(args.work, "job.yaml"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("eqcheck_job: %s, clocks %s, netlist %s" % (top, " ".join(clocks), args.netlist))
+
+
+if __name__ == "__main__":
+    main()
