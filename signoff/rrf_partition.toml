@@ -44,3 +44,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# Peak workload: all four partitions in generations, then the fitter busy
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
