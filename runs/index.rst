@@ -72,3 +72,4 @@ Records
    2026-12-22-place-c16
    2026-12-22-sizing
    2026-12-22-place-c4
+   2026-12-22-scan-enable

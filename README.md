@@ -17,14 +17,14 @@ open (see Status).
 
 ## Targets and results
 
-Figures come from commit `3172283` (see `runs/` for each run). "Placement"
+Figures come from commit `f6fab90` (see `runs/` for each run). "Placement"
 slack is the flow's own report after placement-stage repair, at the slow
 corner with 5% OCV and 0.2 ns setup uncertainty, with ideal clocks and
 estimated wires; it is not a sign-off figure.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | placement WNS +0.217 ns partition, +0.308 ns top; sign-off slack not run | run place-c4 |
+| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | placement WNS +0.217 ns partition, +0.304 ns top; sign-off slack not run | run scan-enable |
 | Hold at the fast corner | not run (no clock tree yet) | |
 | TCK 20 MHz, asynchronous | constrained in both modes; not measured | `constraints/` |
 | Modes func and shift (25 MHz) | SDC for both; early sign-off of constraints | `make early` |
@@ -40,7 +40,9 @@ estimated wires; it is not a sign-off figure.
 | Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | not run | |
 | Electromigration under 70% of the LEF limit | not run | |
 | 20 scan chains balanced within 10% | 1,052 to 1,159 flops a chain | `make check-floorplan` |
-| BIST passing on the final netlist | passes on the RTL (28 signatures read through the TAP); netlist not run | bench `+test=bist` |
+| BIST passing on the final netlist | passes on the RTL and on the placed netlist (28 signatures read through the TAP); routed netlist not yet | bench `+test=bist`, `make bist-netlist` |
+| Netlist equal to the RTL | both placed netlists proved equal, scan held off | `make equiv` |
+| Scan shift through every chain | all 20 chains shift through exactly their length on the placed netlists | `make scan-shift` |
 
 ## Status
 
@@ -48,12 +50,14 @@ Closed: the specification, the review table, the reference model, the RTL
 of every unit, the self-checking testbench (eleven runs, all passing on the
 RTL), the constraints of both modes, synthesis and the sizing of
 `COLUMNS`, floorplan, power grid, scan insertion and placement of both
-levels at full size.
+levels at full size, and on the placed netlists the equivalence proof, the
+scan shift simulation and memory BIST.
 
 Open: clock trees, routing, GDS, the full sign-off runs, flat timing, the
-scan shift and BIST simulations on the netlist, equivalence in CI, the IR
-and electromigration reports, and RTL freeze with the outline. Open sign-off
-items stand in `signoff/pending`.
+IR and electromigration reports, and RTL freeze with the outline. The
+mutant check catches 24 (partition) and 23 (top) of 30 drawn mutants
+against a bar of 26; those rows, like every open sign-off item, stand in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -65,13 +69,14 @@ run if you like; otherwise it is created.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, sign-off of lock, design, bench and mutants at both levels, the flow through placement, early sign-off, and the floorplan and scan check |
+| `make ci` | the test command: model check, sign-off of lock, design, bench and mutants at both levels, the flow through placement, early sign-off, the floorplan and scan check, equivalence, scan shift and netlist BIST, each with its self-test |
 | `make` | rebuilds every result from the committed files |
 | `make bench` | the testbench in Verilator, every run |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make place` | synthesis and layout of both levels |
 | `make early` | sign-off of constraints on the placed levels |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
+| `make equiv`, `make scan-shift`, `make bist-netlist` | equivalence, scan shift and BIST on the placed netlists |
 
 ## Documents
 
