@@ -20,14 +20,17 @@ SYNTH_TOP=$(1) SYNTH_OUT=build/flow/$(1)/synth SYNTH_FILES="$(FLOW_RTL)" \
 @$(call log_run,done synthesis $(1))
 endef
 
+# The tree builder spends skew on timing unless it is bounded
+CTS_OPTIONS ?= -max_skew 0.15
+
 # $(call layout,level,stage script,log name,extra environment)
 define layout
 @$(call log_run,start $(2) $(1) $(4))
 LEVEL=$(1) FLOW_OUT=build/flow/$(1) NETLIST=build/flow/$(1)/synth/$(1).v THREADS=$(THREADS) \
-	PARTITION_VIEWS=build/flow/rrf_partition/views $(4) \
+	PARTITION_VIEWS=build/flow/rrf_partition/views CTS_OPTIONS="$(CTS_OPTIONS)" LAYOUT_HOOK=tools/layout_hook.tcl $(4) \
 	laypnr -exit -no_splash -threads $(THREADS) flow/$(2).tcl \
 	> build/flow/$(1)/$(3).log 2>&1 || { tail -30 build/flow/$(1)/$(3).log; exit 1; }
-@grep -h "WNS\|swapped\|stitched\|left off" build/flow/$(1)/$(3).log || true
+@grep -h "WNS\|swapped\|stitched\|left off\|violations:\|fillers:\|view of" build/flow/$(1)/$(3).log || true
 @$(call log_run,done $(2) $(1))
 endef
 
