@@ -19,7 +19,7 @@ TOP := $(FLOW)/rrf_core
 VIEWS := $(PART)/views
 SIGNOFF_DIR ?= signoff
 STAMP := flow/stamp.sh
-COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk
+COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk tools/layout_hook.tcl
 
 .PHONY: all synth floorplan place ci-flow early check-floorplan check-floorplan-selftest clean-flow FORCE
 .PHONY: synth-rrf_partition synth-rrf_core floorplan-rrf_partition floorplan-rrf_core
@@ -30,7 +30,7 @@ all: ci-flow check-floorplan pictures
 synth: synth-rrf_partition synth-rrf_core
 floorplan: floorplan-rrf_partition floorplan-rrf_core
 place: place-rrf_partition place-rrf_core
-ci-flow: place
+ci-flow: place route-rrf_partition
 early: early-rrf_partition early-rrf_core
 
 # Synthesis; the top reads the partition's timing view
@@ -70,6 +70,10 @@ $(call stage,$(1),2_5_pdn,pdn,$(FLOW)/$(1)/2_4_scan.odb,flow/taps.tcl $(2))
 $(call stage,$(1),3_1_place_first,place_first,$(FLOW)/$(1)/2_5_pdn.odb,$(2))
 $(call stage,$(1),3_2_scan_stitch,scan_stitch,$(FLOW)/$(1)/3_1_place_first.odb,$(2))
 $(call stage,$(1),3_3_place,place,$(FLOW)/$(1)/3_2_scan_stitch.odb,$(2))
+$(call stage,$(1),4_1_cts,cts,$(FLOW)/$(1)/3_3_place.odb,flow/$(1)_closing.tcl flow/clock.tcl $(2))
+$(call stage,$(1),5_1_grt,global_route,$(FLOW)/$(1)/4_1_cts.odb,flow/$(1)_closing.tcl $(2))
+$(call stage,$(1),5_2_route,route,$(FLOW)/$(1)/5_1_grt.odb,flow/$(1)_closing.tcl $(2))
+$(call stage,$(1),6_final,fill,$(FLOW)/$(1)/5_2_route.odb,flow/$(1)_closing.tcl $(2))
 floorplan-$(1): $(FLOW)/$(1)/2_5_pdn.odb
 endef
 
@@ -80,18 +84,56 @@ $(eval $(call level,rrf_core,$(PARTITION_VIEW_FILES)))
 place-rrf_partition: $(PART)/3_3_place.odb views
 place-rrf_core: $(TOP)/3_3_place.odb
 
-# Partition views from its placed database, one corner a session
+# Clock tree to detailed routing; the top reads the routed partition's views
+.PHONY: route route-rrf_partition route-rrf_core ci-route gds gds-rrf_partition gds-rrf_core
+route: route-rrf_partition route-rrf_core
+ci-route: route
+route-rrf_partition: $(PART)/5_2_route.odb views
+route-rrf_core: $(TOP)/5_2_route.odb
+
+# Partition views, one corner a session, from the database named by VIEW_STAGE
+VIEW_STAGE ?= 5_2_route
 views: $(VIEWS)/rrf_partition_slow.lib
 
-$(PART)/views.stamp: $(PART)/3_3_place.odb FORCE
-	@$(STAMP) $@ $(PART)/3_3_place.odb flow/views.tcl flow/rrf_partition.tcl $(COMMON) constraints/rrf_partition.sdc
+$(PART)/views.stamp: $(PART)/$(VIEW_STAGE).odb FORCE
+	@$(STAMP) $@ $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/rrf_partition.tcl $(COMMON) constraints/rrf_partition.sdc
 
 $(VIEWS)/rrf_partition_slow.lib: $(PART)/views.stamp
-	$(call layout,rrf_partition,views,views_fast,VIEW_CORNER=fast)
-	$(call layout,rrf_partition,views,views_typ,VIEW_CORNER=typ)
-	$(call layout,rrf_partition,views,views_slow,VIEW_CORNER=slow)
+	$(call layout,rrf_partition,views,views_fast,VIEW_CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+	$(call layout,rrf_partition,views,views_typ,VIEW_CORNER=typ VIEW_STAGE=$(VIEW_STAGE))
+	$(call layout,rrf_partition,views,views_slow,VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
 
 $(VIEWS)/rrf_partition.lef: $(VIEWS)/rrf_partition_slow.lib
+
+# GDS: the final DEF with the kit's cell and SRAM layouts, and at the top the partition's;
+# a picture of each level beside it
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
+
+gds: gds-rrf_partition gds-rrf_core
+
+# $(call gds_level,level,block LEFs,block GDS)
+define gds_level
+$(FLOW)/$(1)/gds.stamp: $(FLOW)/$(1)/6_final.odb $(3) FORCE
+	@$(STAMP) $$@ $(FLOW)/$(1)/6_final.def flow/gds.py flow/picture.tcl $(2) $(3)
+
+$(FLOW)/$(1)/$(1).gds: $(FLOW)/$(1)/gds.stamp
+	@$$(call log_run,start gds $(1))
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/$(1)/6_final.def -rd top=$(1) \
+		-rd tech=$(PLATFORM)/sg13g2.lyt -rd lefs="$(KIT_LEFS) $(2)" -rd gds="$(KIT_GDS)" -rd blocks="$(3)" \
+		-rd out=$$@ > $(FLOW)/$(1)/gds.log 2>&1 || { tail -5 $(FLOW)/$(1)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/$(1)/6_final.def PICTURE_WIDTH=1000 PICTURE_LEFS="$(2)" \
+		PICTURE_PNG=$(FLOW)/$(1)/layout.png openroad -exit -no_splash flow/picture.tcl > $(FLOW)/$(1)/picture.log 2>&1
+	@$$(call log_run,done gds $(1))
+
+gds-$(1): $(FLOW)/$(1)/$(1).gds
+endef
+
+$(eval $(call gds_level,rrf_partition,,))
+$(eval $(call gds_level,rrf_core,$(VIEWS)/rrf_partition.lef,$(PART)/rrf_partition.gds))
 
 # Constraints and taps of each placed level, before routing
 early-rrf_partition: $(PART)/3_3_place.odb

@@ -12,16 +12,18 @@ if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source [file dirname [info script]]/$level.tcl
 }
 
-# Cell views as the sign-off reads them, SRAMs from the kit; Liberty of one corner
+# Cell views as the sign-off reads them, SRAMs from the kit; Liberty of one corner or several
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set corners {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
-proc read_views {{corner slow}} {
+proc read_views {{names slow}} {
     global kit platform srams block_views corners
-    lassign [dict get $corners $corner] cells macros
+    if {[llength $names] > 1} {
+        define_corners {*}$names
+    }
     read_lef -tech $platform/lef/sg13g2_tech.lef
     read_lef -library $platform/lef/sg13g2_stdcell.lef
     foreach sram $srams {
@@ -30,12 +32,16 @@ proc read_views {{corner slow}} {
     foreach block $block_views {
         read_lef -library $block.lef
     }
-    read_liberty $platform/lib/$cells.lib
-    foreach sram $srams {
-        read_liberty $kit/sg13g2_sram/lib/${sram}_$macros.lib
-    }
-    foreach block $block_views {
-        read_liberty ${block}_$corner.lib
+    foreach corner $names {
+        lassign [dict get $corners $corner] cells macros
+        set scope [expr {[llength $names] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$scope $platform/lib/$cells.lib
+        foreach sram $srams {
+            read_liberty {*}$scope $kit/sg13g2_sram/lib/${sram}_$macros.lib
+        }
+        foreach block $block_views {
+            read_liberty {*}$scope ${block}_$corner.lib
+        }
     }
 }
 
@@ -44,12 +50,18 @@ proc read_constraints {} {
     global sdc_file platform
     set ::env(SIGNOFF_MODE) func
     read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform/setRC.tcl
+    if {[info exists ::env(LAYOUT_HOOK)]} {
+        source $::env(LAYOUT_HOOK)
+    }
 }
 
-proc load_stage {name {corner slow}} {
+proc load_stage {name {names slow}} {
     global out
-    read_views $corner
+    read_views $names
     read_db $out/$name.odb
     read_constraints
 }
@@ -79,19 +91,34 @@ proc insts_of {pattern} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
-# Timing summary for a stage report: WNS, TNS and the ten worst endpoints
+# Timing summary for a stage report: setup at the slow corner, hold at the fast one where it is
+# loaded, and the worst endpoints
 proc report_stage_timing {file title} {
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set late [expr {"slow" in $scenes ? {-scene slow} : {}}]
+    set early [expr {"fast" in $scenes ? {-scene fast} : {}}]
+    set wns [worst_slack -max {*}$late]
+    set tns [total_negative_slack -max {*}$late]
+    set hold_wns [worst_slack -min {*}$early]
+    set hold_tns [total_negative_slack -min {*}$early]
     set stream [open $file a]
     puts $stream "== $title"
-    puts $stream [format "wns_ns %.3f" [expr {min(0.0, [worst_slack -max])}]]
-    puts $stream [format "tns_ns %.3f" [total_negative_slack -max]]
+    puts $stream [format "wns_ns %.3f" [expr {min(0.0, $wns)}]]
+    puts $stream [format "tns_ns %.3f" $tns]
+    puts $stream [format "hold_wns_ns %.3f" [expr {min(0.0, $hold_wns)}]]
+    puts $stream [format "hold_tns_ns %.3f" $hold_tns]
     puts $stream [format "%8s  %-60s  %s" slack startpoint endpoint]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
         puts $stream [format "%8.3f  %-60s  %s" [sta::time_sta_ui [$path_end slack]] \
             [get_full_name [$path_end startpoint]] [get_full_name [[$path_end path] pin]]]
     }
+    puts $stream "hold"
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5 -sort_by_slack] {
+        puts $stream [format "%8.3f  %-60s  %s" [sta::time_sta_ui [$path_end slack]] \
+            [get_full_name [$path_end startpoint]] [get_full_name [[$path_end path] pin]]]
+    }
     close $stream
-    puts "$title: [format {WNS %.3f TNS %.3f} [worst_slack -max] [total_negative_slack -max]]"
+    puts "$title: [format {WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f} $wns $tns $hold_wns $hold_tns]"
 }
 
 # Pin sides from the settings: pattern, edge and the span along it as shares of the edge.

@@ -64,6 +64,9 @@ if {$level eq "rrf_partition"} {
             place_at $inst $x $y $macro_orient
             set x [expr {$x + $width + $macro_gap}]
         }
+        if {[llength $row] == 2} {
+            lappend gaps [microns [[[lindex $row 0] getBBox] xMax]] [microns [[[lindex $row 1] getBBox] xMin]]
+        }
         set top [expr {$y + $row_height}]
         set y [expr {$core_bottom + [snap_up [expr {$top + $macro_channel - $core_bottom}] 3.78]}]
         lappend channels [list $top $y]
@@ -72,6 +75,12 @@ if {$level eq "rrf_partition"} {
         lappend spans [list $left [lindex $channel 0] $right [lindex $channel 1]]
     }
     set channels [lrange $spans 0 end-1]
+
+    # Keep the gap between the two columns of macros free of cells: it is the way north for the
+    # lower rows' pin wires. The blockage is soft, so that repair can still put buffers there.
+    if {[info exists gaps]} {
+        create_blockage -soft -region [list [tcl::mathfunc::min {*}$gaps] $core_bottom [tcl::mathfunc::max {*}$gaps] $top]
+    }
 } else {
     # Partitions side by side from the west, in name order
     # Keep them on the site grid, so that no channel grows past its limit
@@ -117,6 +126,13 @@ if {[llength $parts]} {
         if {[$box yMin] < $north && ([$box xMax] <= $west || [$box xMin] >= $east || [$box yMax] <= $south)} {
             odb::dbRow_destroy $row
         }
+    }
+
+    # Keep logic out of the channels between partitions, whose few tracks could not take its wires.
+    # The blockages are soft, so that repair can still put the ring bus's repeaters there.
+    foreach left [lrange $parts 0 end-1] right [lrange $parts 1 end] {
+        create_blockage -soft -region [list [microns [[$left getBBox] xMax]] [microns $south] \
+            [microns [[$right getBBox] xMin]] [microns $north]]
     }
 }
 

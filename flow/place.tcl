@@ -10,7 +10,8 @@ global_placement -timing_driven -density $place_density -skip_initial_place -ran
 estimate_parasitics -placement
 report_stage_timing $report "after global placement"
 
-# Buffer long and heavy nets, the scan enable among them
+# Put a buffer at each port, then buffer long and heavy nets, the scan enable among them
+buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement

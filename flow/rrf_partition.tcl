@@ -17,7 +17,9 @@ set routing_layers Metal2-Metal5
 # Macros: rows of two along the south edge, pins flipped north toward the logic
 set macro_rows 3
 set macro_channel 40.0
-set macro_gap 20.0
+# The gap between the two macros of a row is the way north for the lower rows' pin wires.
+# At 20 um the router led those wires round the west column, up to 1 mm out of their way.
+set macro_gap 60.0
 set macro_halo 10.0
 set block_halo 2.0
 set macro_orient MX

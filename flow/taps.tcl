@@ -27,10 +27,12 @@ foreach strap $straps {
     }
 }
 
-# Tap centres: the outer net at each share, the inner net two tap widths east of it
+# Tap centres: the outer net at each share, the inner net two tap widths east of it.
+# Centres stay on the manufacturing grid, or the stubs' edges fall off it.
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set centres [dict create]
 foreach share $taps {
-    set x [expr {round($share * $width)}]
+    set x [expr {round($share * $width / $grid) * $grid}]
     dict lappend centres $outer $x
     dict lappend centres $inner [expr {$x + 4 * $half}]
 }

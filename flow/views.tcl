@@ -1,15 +1,35 @@
-# Abstract and timing view of the placed partition, one corner a session
+# Abstract and timing view of the partition, one corner a session
 
 source [file dirname [info script]]/common.tcl
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 
-# Drivers stay out of the view, or the top counts them twice
+# Drivers stay out of the view, or the top counts them twice.
+# Behind the tree the clock is propagated, so the view carries the insertion delay.
 set ::env(SDC_FOR_VIEW) 1
-load_stage 3_3_place $corner
+set ::clock_tree_built [string match {[456]_*} $stage]
+load_stage $stage $corner
 set_routing_layers -signal $routing_layers -clock $routing_layers
-estimate_parasitics -placement
 
+# Extracted wires once routed, estimates before
 file mkdir $out/views
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/${stage}_$corner.spef
+    read_spef $out/${stage}_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+puts "view of $stage at $corner from [expr {$routed ? {extracted} : {estimated}}] wires"
+report_clock_latency -digits 3
+
 write_timing_model -cell_name $level -library_name ${level}_$corner $out/views/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef

@@ -26,6 +26,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "rrf_partition"
 lef = "build/flow/rrf_partition/views/rrf_partition.lef"
+gds = "build/flow/rrf_partition/rrf_partition.gds"
 lib = { slow = "build/flow/rrf_partition/views/rrf_partition_slow.lib", typical = "build/flow/rrf_partition/views/rrf_partition_typ.lib", fast = "build/flow/rrf_partition/views/rrf_partition_fast.lib" }
 
 [[inserted]]

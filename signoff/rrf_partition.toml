@@ -4,7 +4,8 @@ design = "designs/rrf_partition.json"
 
 [files]
 synth = "build/flow/rrf_partition/synth/rrf_partition.v"
-def = "build/flow/rrf_partition/3_3_place.def"
+def = "build/flow/rrf_partition/6_final.def"
+gds = "build/flow/rrf_partition/rrf_partition.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +51,7 @@ reason = "scan flops are swapped and stitched after placement"
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# Feed points: the north ends of the TopMetal1 straps, where the top's TopMetal2 straps join them
+sources.VDD = [["TopMetal1", 90.28, 1020.0], ["TopMetal1", 220.28, 1020.0], ["TopMetal1", 350.28, 1020.0], ["TopMetal1", 480.28, 1020.0], ["TopMetal1", 610.28, 1020.0], ["TopMetal1", 740.28, 1020.0], ["TopMetal1", 870.28, 1020.0], ["TopMetal1", 1000.28, 1020.0], ["TopMetal1", 1130.28, 1020.0], ["TopMetal1", 1260.28, 1020.0]]
+sources.VSS = [["TopMetal1", 25.28, 1020.0], ["TopMetal1", 155.28, 1020.0], ["TopMetal1", 285.28, 1020.0], ["TopMetal1", 415.28, 1020.0], ["TopMetal1", 545.28, 1020.0], ["TopMetal1", 675.28, 1020.0], ["TopMetal1", 805.28, 1020.0], ["TopMetal1", 935.28, 1020.0], ["TopMetal1", 1065.28, 1020.0], ["TopMetal1", 1195.28, 1020.0]]

@@ -1,0 +1,20 @@
+# Top settings from the clock tree on
+
+# Clock tree: leaves within the fanout limit of 8. SRAMs are clocked at least 0.1 ns
+# ahead of the registers that take their read data.
+set cts_cluster_size 8
+set sram_clock_lead 0.1
+
+# Repair after the tree: setup at the slow corner, hold at the fast one.
+# The hold margin covers the SRAMs' inputs, whose hold the router's wires still move.
+set setup_margin 0.1
+set hold_margin 0.1
+
+# Global routing: capacity kept back on Metal2 and Metal3 for pin access, and diodes
+# sized to 30% under the antenna limits. The strip has Metal3 and Metal5 alone for its
+# buses along the die, so Metal3 keeps back less than on a flat block.
+set grt_adjustments {Metal2 0.65 Metal3 0.3 Metal4-TopMetal1 0.15}
+set antenna_margin 30
+
+# Fill after routing: fill cells only
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
