@@ -63,6 +63,24 @@ the die. The records below give the paths, causes and fixes.
      - not run
      - not run
      - 6.686
+   * - route
+     - partition
+     - GDS
+     - +0.139 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 1.342
+   * - route
+     - top
+     - global route (overflow)
+     - +0.360 (tree)
+     - 0
+     - +0.100 (tree)
+     - 40,663 tracks
+     - not run
+     - 6.686
 
 Records
 -------
@@ -73,3 +91,4 @@ Records
    2026-12-22-sizing
    2026-12-22-place-c4
    2026-12-22-scan-enable
+   2026-12-22-route

@@ -12,20 +12,21 @@ IEEE 1149.1 TAP. The top level is `rrf_core`.
 ![Placed top level: the strip with the four slot macros, four partitions below](doc/images/rrf_core_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock trees, routing, GDS and the full sign-off runs are still
-open (see Status).
+full size; the partition is routed to GDS, the top's global route still
+overflows on the planned strip, and the full sign-off runs are open (see
+Status).
 
 ## Targets and results
 
-Figures come from commit `f6fab90` (see `runs/` for each run). "Placement"
+Figures come from commit `2ba36c2` (see `runs/` for each run). "Placement"
 slack is the flow's own report after placement-stage repair, at the slow
 corner with 5% OCV and 0.2 ns setup uncertainty, with ideal clocks and
 estimated wires; it is not a sign-off figure.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | placement WNS +0.217 ns partition, +0.304 ns top; sign-off slack not run | run scan-enable |
-| Hold at the fast corner | not run (no clock tree yet) | |
+| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.139 ns (sign-off slack check, routed and extracted); top +0.304 ns at placement | runs route, scan-enable |
+| Hold at the fast corner | partition +0.063 ns (sign-off slack check on the routed partition); top +0.100 ns after its tree, unrouted | run route |
 | TCK 20 MHz, asynchronous | constrained in both modes; not measured | `constraints/` |
 | Modes func and shift (25 MHz) | SDC for both; early sign-off of constraints | `make early` |
 | Port budgets (hit 2.6 ns, AHB 3.5 ns, ring 2.9 ns, TAP and scan 40%) | in the SDC through the mean clock arrival | `make early` |
@@ -35,7 +36,7 @@ estimated wires; it is not a sign-off figure.
 | Strip of about 4.5:1 | 5,359.68 by 1,247.40 um, 4.3:1 (6.69 mm2) | run place-c4 |
 | Utilization 62% | partition 63.1%, top strip 63.5% | run place-c4 |
 | Channels at most 30 um | 29.76 um | `make check-floorplan` |
-| Layers: partition Metal1-Metal5, top to TopMetal1, TopMetal2 power | in the flow settings; routing not run | `make check-floorplan` |
+| Layers: partition Metal1-Metal5, top to TopMetal1, TopMetal2 power | partition routed on Metal1-Metal5 with 0 router violations; top not routed | run route |
 | VDD and VSS at five north taps each | grid built; drop not run | run place-c4 |
 | Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | not run | |
 | Electromigration under 70% of the LEF limit | not run | |
@@ -51,10 +52,13 @@ of every unit, the self-checking testbench (eleven runs, all passing on the
 RTL), the constraints of both modes, synthesis and the sizing of
 `COLUMNS`, floorplan, power grid, scan insertion and placement of both
 levels at full size, and on the placed netlists the equivalence proof, the
-scan shift simulation and memory BIST.
+scan shift simulation and memory BIST, and the partition's clock tree,
+routing, fill and GDS.
 
-Open: clock trees, routing, GDS, the full sign-off runs, flat timing, the
-IR and electromigration reports, and RTL freeze with the outline. The
+Open: the top's routing (global route overflows by 40,663 tracks on the
+204 um strip, see `runs/2026-12-22-route.rst`), the top's GDS, the full
+sign-off runs, flat timing, the IR and electromigration reports, and RTL
+freeze with the outline. The
 mutant check catches 24 (partition) and 23 (top) of 30 drawn mutants
 against a bar of 26; those rows, like every open sign-off item, stand in
 `signoff/pending`.
