@@ -78,6 +78,7 @@
       "+test=claims",
       "+test=order",
       "+test=backtoback",
+      "+test=wide",
       "+test=cycles",
       "+test=ahb",
       "+test=bist",

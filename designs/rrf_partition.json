@@ -67,6 +67,7 @@
       "+test=claims",
       "+test=order",
       "+test=backtoback",
+      "+test=wide",
       "+test=cycles",
       "+test=ahb",
       "+test=bist",

@@ -48,7 +48,7 @@ estimated wires; it is not a sign-off figure.
 ## Status
 
 Closed: the specification, the review table, the reference model, the RTL
-of every unit, the self-checking testbench (eleven runs, all passing on the
+of every unit, the self-checking testbench (twelve runs, all passing on the
 RTL), the constraints of both modes, synthesis and the sizing of
 `COLUMNS`, floorplan, power grid, scan insertion and placement of both
 levels at full size, and on the placed netlists the equivalence proof, the
@@ -59,9 +59,9 @@ Open: the top's routing (global route overflows by 40,663 tracks on the
 204 um strip, see `runs/2026-12-22-route.rst`), the top's GDS, the full
 sign-off runs, flat timing, the IR and electromigration reports, and RTL
 freeze with the outline. The
-mutant check catches 24 (partition) and 23 (top) of 30 drawn mutants
-against a bar of 26; those rows, like every open sign-off item, stand in
-`signoff/pending`.
+mutant check catches 27 of 30 drawn mutants in the partition (bar 26) and
+24 of 30 at the top; the top's survivors and their causes, like every open
+sign-off item, stand in `signoff/pending`.
 
 ## Using the repository
 
