@@ -92,3 +92,4 @@ Records
    2026-12-22-place-c4
    2026-12-22-scan-enable
    2026-12-22-route
+   2026-12-22-mutants
