@@ -90,7 +90,7 @@ equiv-core: $(EQUIV_NETLIST_rrf_core) $(EQUIV_STAGES)/stages/hints.lec
 
 # The check must find a difference in the partition's netlist with one gate changed
 equiv-selftest: $(EQUIV_NETLIST_rrf_partition)
-	@echo "equiv-selftest: expecting a difference in a netlist with one NAND2 made a NOR2"
+	@echo "equiv-selftest: expecting a difference in a netlist with one output buffer made an inverter"
 	$(call equiv_prepare,rrf_partition,$<,,selftest,--change-gate)
 	@$(call equiv_run,selftest); \
 	if [ $$code -eq 1 ]; then echo "PASS: the check found the changed gate, as it must"; \

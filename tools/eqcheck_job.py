@@ -24,16 +24,22 @@ def drop_ports(text, ports):
     return header + body
 
 
-# The first NAND2 that feeds a flip-flop's D pin becomes a NOR2
+# The buffer in front of the first output port, scan outputs aside, becomes an inverter. A gate
+# changed inside the logic can leave the checker without a relation between the registers
+# (exit 2), where this difference shows at a port with every register alike.
 def change_one_gate(text):
-    data_nets = set(re.findall(r"\.D\(([^()\s]+)\s*\)", text))
-    for match in re.finditer(r"^(\s*)sg13g2_nand2_1(\s+)(\S+)\s*\((.*?)\);", text, re.M | re.S):
-        output = re.search(r"\.Y\(([^()\s]+)\s*\)", match.group(4))
-        if output and output.group(1) in data_nets:
-            print("eqcheck_job: %s (sg13g2_nand2_1) becomes sg13g2_nor2_1" % match.group(3))
-            start = match.start() + len(match.group(1))
-            return text[:start] + "sg13g2_nor2_1" + text[start + len("sg13g2_nand2_1"):]
-    sys.exit("eqcheck_job: no NAND2 before a flip-flop to change")
+    for match in re.finditer(r"^(\s*)sg13g2_buf_(\d+)(\s+)(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        output = re.search(r"\.X\(([^()\s]+)\s*\)", match.group(5))
+        if not output or output.group(1).startswith("scan_out"):
+            continue
+        if not re.search(r"^\s*output\s+(\[\d+:\d+\]\s+)?%s\s*;" % re.escape(output.group(1).split("[")[0]),
+                         text, re.M):
+            continue
+        print("eqcheck_job: %s (sg13g2_buf_%s) before port %s becomes sg13g2_inv_%s"
+              % (match.group(4), match.group(2), output.group(1), match.group(2)))
+        cell = match.group(0).replace("sg13g2_buf_", "sg13g2_inv_", 1).replace(".X(", ".Y(", 1)
+        return text[:match.start()] + cell + text[match.end():]
+    sys.exit("eqcheck_job: no buffer before an output port to change")
 
 
 # Synthesis stages as hints. The netlists that hints.lec names hold the black boxes as

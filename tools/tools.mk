@@ -1,6 +1,7 @@
 # Command lines of synthesis and layout
 
-THREADS ?= 8
+# The router's results depend on its thread count; release 1.0 was laid out at 12.
+THREADS ?= 12
 SYNTH_EFFORT ?= medium
 RUN_LOG = build/flow/run.log
 
