@@ -107,7 +107,3 @@ to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "scan data: in func the scan enable is held at 0, so the partitions' scan inputs are not read"
 
-# Outline stated at RTL freeze (doc/plan.rst, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 7050337.46

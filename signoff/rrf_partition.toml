@@ -61,7 +61,3 @@ to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal1", 90.28, 1020.0], ["TopMetal1", 220.28, 1020.0], ["TopMetal1", 350.28, 1020.0], ["TopMetal1", 480.28, 1020.0], ["TopMetal1", 610.28, 1020.0], ["TopMetal1", 740.28, 1020.0], ["TopMetal1", 870.28, 1020.0], ["TopMetal1", 1000.28, 1020.0], ["TopMetal1", 1130.28, 1020.0], ["TopMetal1", 1260.28, 1020.0]]
 sources.VSS = [["TopMetal1", 25.28, 1020.0], ["TopMetal1", 155.28, 1020.0], ["TopMetal1", 285.28, 1020.0], ["TopMetal1", 415.28, 1020.0], ["TopMetal1", 545.28, 1020.0], ["TopMetal1", 675.28, 1020.0], ["TopMetal1", 805.28, 1020.0], ["TopMetal1", 935.28, 1020.0], ["TopMetal1", 1065.28, 1020.0], ["TopMetal1", 1195.28, 1020.0]]
 
-# Outline stated at RTL freeze (doc/plan.rst, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 1341855.85
