@@ -46,6 +46,24 @@ proc read_views {{names slow}} {
 }
 
 # Constraints of the main mode, or of the mode a stage names, and wire values
+# Via resistance a cut, in ohms, as the sign-off's extraction counts it: ten times the platform's
+# values on Via1 to Via4. With the platform's, a 3 mm net through 80 vias read 1.5 kohm here and
+# 5.4 kohm at sign-off, and the top lost 0.8 ns between the two. The extracted stages take these
+# values; placement and the tree keep the platform's, since the higher via resistance there
+# added repeaters that the strip could not route.
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc set_via_resistance {} {
+    global via_ohms
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $via_ohms {
+        [$tech findLayer $layer] setResistance $ohms
+        if {$layer ne "Cont"} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
+}
+
 proc read_constraints {} {
     global sdc_file platform
     set ::env(SIGNOFF_MODE) [expr {[info exists ::constraint_mode] ? $::constraint_mode : "func"}]

@@ -44,7 +44,30 @@ estimate_parasitics -placement
 report_stage_timing $report "after the tree"
 
 # Setup at the slow corner, then hold at the fast one with a margin into the SRAMs
+# Hold the repeater chains into the named ports while setup is repaired
+set held_nets {}
+if {[info exists keep_repeaters_to]} {
+    foreach port [get_ports $keep_repeaters_to] {
+        set net [get_nets -of_objects $port]
+        while {$net ne ""} {
+            lappend held_nets $net
+            set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+            set net ""
+            if {[llength $drivers] == 1} {
+                set cell [get_cells -of_objects $drivers]
+                if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+                    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+                }
+            }
+        }
+    }
+    puts "repeater nets held during setup repair: [llength $held_nets]"
+    set_dont_touch $held_nets
+}
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $held_nets]} {
+    unset_dont_touch $held_nets
+}
 detailed_placement
 estimate_parasitics -placement
 report_stage_timing $report "after setup repair"

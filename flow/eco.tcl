@@ -39,6 +39,7 @@ if {![info exists eco_hold_margin]} {
 } else {
 
     # Time the extracted routes
+    set_via_resistance
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/${to}_before.spef
     read_spef $out/${to}_before.spef
@@ -80,6 +81,7 @@ if {![info exists eco_hold_margin]} {
     puts "router violations: $violations, antenna violations: $antennas"
     save_stage $to
 
+    set_via_resistance
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/$to.spef
     read_spef $out/$to.spef

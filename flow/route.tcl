@@ -21,6 +21,7 @@ puts "router violations: $violations, antenna violations: $antennas"
 # Save before extraction, which drops the router's patches
 save_stage 5_2_route
 
+set_via_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_2_route.spef
 read_spef $out/5_2_route.spef

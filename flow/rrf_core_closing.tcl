@@ -10,10 +10,15 @@ set sram_clock_lead 0.1
 set setup_margin 0.1
 set hold_margin 0.1
 
-# Repair on the routes with slew (50%) and load (20%) in hand: the extracted loads of the strip's
-# long buses and scan wires read up to a fifth above the router's estimate, and their slews up to
-# half again, which broke the slow corner's limits.
-set repair_margins {50 20}
+# Setup repair leaves the repeaters that placement put on the scan outputs' wires. Taking them
+# out, it drove the partitions' scan outputs over 4 mm with two inverters (slew 2.7 ns).
+set keep_repeaters_to {scan_out[*]}
+
+# Repair on the routes with slew (55%) and load (20%) in hand: the extracted loads of the strip's
+# long buses and scan wires read up to a fifth above the router's estimate. The flow's extraction
+# gives a 2.4 mm scan wire along the strip a third of the sign-off's resistance, so its slew read
+# 1.24 ns in the flow and 2.57 ns at sign-off, over the slow corner's limit of 2.51 ns.
+set repair_margins {55 20}
 
 # Repair again on the extracted routes, with hold in hand at the fast corner in func and shift.
 # The flow times func alone before, where the scan inputs' paths are blocked.

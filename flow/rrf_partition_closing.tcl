@@ -10,6 +10,12 @@ set sram_clock_lead 0.1
 set setup_margin 0.1
 set hold_margin 0.1
 
+# Repair on the extracted routes, as at the top: the sign-off reads 12% more capacitance at the
+# slow corner than this extraction, which took up to 0.37 ns from the routed partition beyond its OCV.
+set repair_margins {50 20}
+set eco_hold_margin 0.05
+set eco_setup_margin 0.45
+
 # Global routing: capacity kept back on Metal2 and Metal3 for pin access, and diodes
 # sized to 30% under the antenna limits. Metal2 and Metal3 keep back less than on a flat
 # block, since the columns beside the macros and the channels along their pins need them.

@@ -71,6 +71,74 @@ foreach gap [lsort -integer -index 0 $gaps] {
 }
 odb::dbSBox_create $outer_swire $layer $from $y1 $x2 $y2 STRIPE
 
+# Bridge each gap on TopMetal1 under the stub, with vias up to the strap on both sides. An outer-net
+# TopMetal1 strap under a stub has lost its vias to the strap, and the north rows' rails beside it
+# then carry the difference between its stacks and their neighbours'. A gap with an inner-net
+# TopMetal1 shape under it stays open.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set clearance [dbu 2.0]
+set reach [dbu 15.0]
+
+# The grid's narrowest via from TopMetal1 to the outer strap
+set join NULL
+foreach candidate [$block getVias] {
+    set box [$candidate getBBox]
+    if {[[$candidate getBottomLayer] getName] eq "TopMetal1" && [[$candidate getTopLayer] getName] eq [$layer getName]
+        && [$box getDY] == $y2 - $y1 && ($join eq "NULL" || [$box getDX] < [[$join getBBox] getDX])} {
+        set join $candidate
+    }
+}
+if {$join eq "NULL"} {
+    error "no via from a TopMetal1 strap to the outer TopMetal2 strap in the grid"
+}
+set join_half [expr {[[$join getBBox] getDX] / 2}]
+set join_pitch [expr {2 * $join_half + [dbu 1.0]}]
+
+# Inner-net TopMetal1 shapes across the strap
+set inner_shapes {}
+foreach swire [[$block findNet $inner] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_metal1
+            && [$box yMax] > $y1 - $clearance && [$box yMin] < $y2 + $clearance} {
+            lappend inner_shapes [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+foreach gap $gaps {
+    lassign $gap left right
+    set west [expr {$left - $reach}]
+    set east [expr {$right + $reach}]
+    set blocked 0
+    foreach shape $inner_shapes {
+        lassign $shape shape_x1 shape_x2
+        if {$shape_x2 > $left - $clearance && $shape_x1 < $right + $clearance} {
+            set blocked 1
+        } elseif {$shape_x2 <= $left} {
+            set west [expr {max($west, $shape_x2 + $clearance)}]
+        } else {
+            set east [expr {min($east, $shape_x1 - $clearance)}]
+        }
+    }
+    if {$blocked || $left - $west < 2 * $join_half || $east - $right < 2 * $join_half} {
+        puts "$outer strap left open at x [microns $left] to [microns $right] um"
+        continue
+    }
+
+    # Bridge, and vias on both landings
+    odb::dbSBox_create $outer_swire $top_metal1 $west $y1 $east $y2 STRIPE
+    set joins 0
+    for {set x [expr {$left - $join_half}]} {$x - $join_half >= $west} {set x [expr {$x - $join_pitch}]} {
+        odb::dbSBox_create $outer_swire $join $x [expr {($y1 + $y2) / 2}] STRIPE
+        incr joins
+    }
+    for {set x [expr {$right + $join_half}]} {$x + $join_half <= $east} {set x [expr {$x + $join_pitch}]} {
+        odb::dbSBox_create $outer_swire $join $x [expr {($y1 + $y2) / 2}] STRIPE
+        incr joins
+    }
+    puts "$outer strap bridged on TopMetal1 at x [microns $west] to [microns $east] um, $joins vias"
+}
+
 # Stubs from the straps to the edge, and a pin at the end of each
 foreach name [list $outer $inner] swire [list $outer_swire $inner_swire] box [list $outer_box $inner_box] bottom [list $y1 [$inner_box yMin]] {
     set net [$block findNet $name]

@@ -21,6 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    set_via_resistance
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/${stage}_$corner.spef
     read_spef $out/${stage}_$corner.spef
