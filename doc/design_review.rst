@@ -140,12 +140,18 @@ the fix; ``+test=NAME`` is a run of the top-level testbench.
        candidate ranges need 1,116 cycles against 1,024; the build stops at
        the pair cap and drops 44 anchors.
      - high
-     - Open: the cap is part of the event bound, and the ranges stream each
-       group's own sector, the next sector and three sectors of the next row
-       whether or not they hold neighbours. A fix needs a candidate order that
-       wastes fewer cycles, in a partition that is already laid out.
-     - ``make build-budget``, which lists this event and two others as misses;
-       ``+test=spread`` checks the RTL against the model on four such events.
+     - Each anchor read is also a candidate of the columns already loaded in
+       its group, so a group's own pairs cost no range cycle, and range A
+       starts after the last anchor. The ranges leave out sectors beyond a
+       row edge. The cap counts only range candidates. The even event needs
+       840 range cycles, and the event bound is unchanged. Events whose
+       groups straddle sectors can still reach the cap well below 4,096
+       pairs (R16).
+     - ``make build-budget`` (every event of every case within 4,096 pairs
+       built in full; fails on case ``uneven``, listed); ``+test=spread`` checks the RTL against the model on
+       the four even events and on 91 hits in one sector, two full rows, a
+       checkerboard with empty sectors between and an event of exactly
+       4,096 pairs.
    * - R15
      - A configuration written during traffic reaches each partition at its
        next event's first word; slots dispatch out of event order, so event 6
@@ -159,3 +165,56 @@ the fix; ``+test=NAME`` is a run of the top-level testbench.
      - ``+test=reconfig`` (staged writes during traffic, a commit in
        mid-event, one with the core empty, one cut by ``rst_n``, every record
        against the model).
+
+The changed neighbour-builder schedule (R14) was reviewed in the same way,
+from the requirements and the changed plan alone. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Four hits in every sector but three in sector 0 (255 hits, 3,729
+       pairs): every group spans two sectors and streams 23 candidates for
+       64 pairs, so the build needs 1,241 range cycles, reaches the cap and
+       drops 67 anchors. Of 1,932 events of 256 random hits within 4,096
+       pairs, 1,924 reach the cap (median 1,125 range cycles).
+     - high
+     - Open. Sector-aligned groups mend the one-hit-short events but need a
+       median of 1,201 cycles on random ones and break the bound on group
+       tails. A cap derived from the measured need (about 1,260 at 4
+       columns) exceeds the event bound unless ``GEN_MAX`` falls to 3. The
+       budget stands as the specification's and the miss is listed.
+     - ``make build-budget``, case ``uneven`` (this event and the worst of a
+       seeded search, 4,094 pairs and 1,281 cycles), listed in
+       ``signoff/pending``.
+   * - R17
+     - Range B streams one contiguous span: a group with one hit in sector 0
+       and three in sector 15 streams all of row 2 (sectors 17, 19 and 21
+       with 52 hits each), where only sectors 22 and 23 hold neighbours, so
+       156 candidates are tested by no column and 28 anchors are dropped.
+     - medium
+     - Open. Split range B at each row edge that the group spans, from the
+       anchor sectors read in the anchor cycles.
+     - Listed with R16; no case in ``tests/cases`` yet.
+   * - R18
+     - The cap is checked before each group, so a group that needs no range
+       candidate is dropped once 1,024 range cycles are used (35, 60, 9 and
+       22 hits in sectors 43, 55, 56 and 62: two anchors dropped, pair
+       (124, 125) untested).
+     - low
+     - Open. Check the count only before a range candidate; the worst case
+       is unchanged.
+     - Listed with R16.
+   * - R19
+     - Below 4 columns the event bound leaves fewer generations: ``GEN_MAX``
+       is 2 at 2 columns and 3 at 3 columns, so the rings found depend on the
+       column count.
+     - low
+     - None at the chosen 4 columns, where ``GEN_MAX`` is 4.
+     - The model's ``Package.worst_cycles``.

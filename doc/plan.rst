@@ -58,6 +58,22 @@ Four columns is the nearest value that keeps the chains balanced. The top
 has about 31,900 cells against its estimate of 28,000, because the fitter's
 multiplier, divider and accumulators take 22,000.
 
+The builder's candidate schedule changed after RTL freeze (review R14).
+Synthesis of the partition at 4 columns (``make synth-rrf_partition``)
+gives these sizes before and after the change. The synthesis estimate of
+the layout meets the clock in both, by 0.03 ns before and 0.01 ns after, on
+the same path from the loader's hit count to the builder's state.
+
+=====================  ==============  ==============
+Figure                 Commit 32410db  Commit 81b0631
+=====================  ==============  ==============
+cells                  28,680          28,256
+cells without buffers  27,251          26,901
+registers              4,216           4,228
+area                   736,917 um2     735,407 um2
+area without buffers   724,198 um2     723,287 um2
+=====================  ==============  ==============
+
 Clocks, modes and resets
 ------------------------
 
@@ -178,24 +194,51 @@ The builder tests candidate pairs ``(a, b)`` with ``a < b`` in
 ``COLUMNS`` comparator columns. The anchors are taken in groups of
 ``COLUMNS`` consecutive sorted hits: group *g* holds hits ``g*COLUMNS`` up
 to ``min((g+1)*COLUMNS, N) - 1``, and column *c* holds the group's *c*-th
-anchor. For each group, the builder reads its anchors, one a cycle, and
-then streams candidate hits past all columns, one a cycle. Each column
-tests the candidate against its own anchor.
+anchor. Each column compares the candidates it is shown with its own
+anchor.
 
-A group's candidates are two ranges of sorted indices. With ``s_lo`` and
-``s_hi`` the sectors of the group's first and last anchors, ``end(s)`` the
-number of hits in sectors up to *s*, and ``start(s) = end(s-1)``:
+For each group, the builder first reads the anchors, one a cycle. The hit
+read for anchor *k* loads column *k* and is shown in the same cycle as a
+candidate to columns 0 to *k*-1, which already hold the group's earlier
+anchors. Columns not yet loaded in the group do not test it. The pairs
+inside a group are therefore tested while its anchors are read. The
+builder then streams the hits of two ranges past all columns, one a cycle.
+These are the range candidates.
 
-* range A: from ``g*COLUMNS + 1`` up to ``end(min(s_hi + 1, 63)) - 1``;
-* range B: from ``max(start(s_lo + 7), end of range A + 1)`` up to
-  ``end(min(s_hi + 9, 63)) - 1``, empty when ``s_lo + 7 > 63``.
+With ``s_lo`` and ``s_hi`` the sectors of the group's first and last
+anchors, ``last`` the sorted index of its last anchor, ``bx(s) = s mod 8``
+the column of sector *s*, ``end(s)`` the number of hits in sectors up to
+*s*, and ``start(s) = end(s-1)``:
+
+* range A runs from ``last + 1`` up to ``end(a_hi) - 1``;
+* range B runs from ``max(start(b_lo), end(a_hi))`` up to ``end(b_hi) - 1``,
+  and is empty when ``s_lo`` lies in the last row (``s_lo >= 56``).
+
+The range bounds leave out the sectors beyond a row edge, which hold no
+neighbour of any anchor in the group. A sector number above 63 is read as
+63.
+
+========  ==================================  ==============
+Sector    At a row edge                       Otherwise
+========  ==================================  ==============
+``a_hi``  ``s_hi`` when ``bx(s_hi) = 7``      ``s_hi + 1``
+``b_lo``  ``s_lo + 8`` when ``bx(s_lo) = 0``  ``s_lo + 7``
+``b_hi``  ``s_hi + 8`` when ``bx(s_hi) = 7``  ``s_hi + 9``
+========  ==================================  ==============
 
 Range A is streamed first, then range B, each in ascending order. A column
-tests candidate *j* only when ``j`` is greater than its anchor and *j*'s
-sector is the anchor's own or one of its forward neighbours: east
-``(bx+1, by)``, south-west ``(bx-1, by+1)``, south ``(bx, by+1)`` and
-south-east ``(bx+1, by+1)``, where they exist. So every pair of hits in the
-same or adjacent sectors is tested once, and no other pair is tested.
+tests candidate *j*, in an anchor cycle or in a range, only when ``j`` is
+greater than its anchor and *j*'s sector is the anchor's own or one of its
+forward neighbours: east ``(bx+1, by)``, south-west ``(bx-1, by+1)``, south
+``(bx, by+1)`` and south-east ``(bx+1, by+1)``, where they exist. So every
+pair of hits in the same or adjacent sectors is tested exactly once, and no
+other pair is tested.
+
+The end of range A depends on the last anchor, whose coordinates arrive
+only as the range is due to start. The builder therefore reads the sector
+of the next group's last anchor in the tail of each group, and for group 0
+it finds it from the sector ends, so that range A follows the anchors
+without a gap.
 
 A pair passes when
 
@@ -207,14 +250,15 @@ A pair alone has no curvature. The builder measures the chord direction of
 each passing pair, and the CA lanes test local curvature where two entries
 meet at a hit.
 
-Passing pairs of one candidate are taken in ascending column order. A pass
-is accepted when the anchor's degree is below 4, the candidate's degree
-(including passes accepted earlier for the same candidate) is below 4, and
-fewer than ``MAX_SEGMENTS`` (256) segments have been accepted. An accepted
-pass writes two entries: at *a*, in slot ``deg[a]``, with partner *b* and
-direction ``d = dir(dx, dy)``; and at *b*, in slot ``deg[b]``, with partner
-*a* and direction ``(d + 16) mod 32``. Both degrees then rise by one. A
-rejected pass is counted in the dropped-pairs count and costs no cycle.
+Passing pairs of one candidate are taken in ascending column order, in an
+anchor cycle as in a range. A pass is accepted when the anchor's degree is
+below 4, the candidate's degree (including passes accepted earlier for the
+same candidate) is below 4, and fewer than ``MAX_SEGMENTS`` (256) segments
+have been accepted. An accepted pass writes two entries: at *a*, in slot
+``deg[a]``, with partner *b* and direction ``d = dir(dx, dy)``; and at *b*,
+in slot ``deg[b]``, with partner *a* and direction ``(d + 16) mod 32``. Both
+degrees then rise by one. A rejected pass is counted in the dropped-pairs
+count and costs no cycle.
 
 Entry layout: the entry of hit *h* in slot *s* is held in bank
 ``2*(h mod 2) + (s div 2)``, at address ``h div 2``, in bits 15:0 for even
@@ -232,21 +276,30 @@ pair ``p >= q >= 0`` is ``f(p, q)``, the number of thresholds
 ``dx >= 0, dy >= 0``; ``16 - alpha`` for ``dx < 0, dy >= 0``; ``16 + alpha``
 for ``dx < 0, dy < 0``; and ``(32 - alpha) mod 32`` for ``dx >= 0, dy < 0``.
 
-Pair cap: the builder issues at most ``PAIR_CYCLES = 4096 / COLUMNS``
-candidates in the whole event, each of which tests ``COLUMNS`` column slots,
-so at most 4,096 candidate pairs are tested. Before each group and before
-each candidate it checks the count; when the count has reached
-``PAIR_CYCLES``, the build ends, and the hits from the first anchor of the
-current group onwards (``N - g*COLUMNS``) are counted as dropped anchors.
-The event is flagged.
+Pair cap: the builder streams at most ``PAIR_CYCLES = 4096 / COLUMNS``
+range candidates in the whole event. Anchor cycles are not counted. Before
+each group and before each range candidate it checks the count; when the
+count has reached ``PAIR_CYCLES``, the build ends, and the hits from the
+first anchor of the current group onwards (``N - g*COLUMNS``) are counted as
+dropped anchors. The event is flagged. The ranges test at most 4,096 pairs,
+and the anchor cycles at most ``COLUMNS*(COLUMNS-1)/2`` more in each group.
 
-The cap is tight for full events. Range A of every group also streams the
-group's own later anchors, so a 256-hit event spends up to 240 of its 256
-candidate cycles on pairs inside groups. Rings spread over many sectors
-therefore reach the pair cap, and only events whose rings are compact in
-sector order are searched in full. The workload of the testbench is such an
-event; the counter ``ANCHORS_DROP`` shows how often real data reaches the
-cap.
+An event whose groups each lie in one sector is built within the cap when
+it holds at most 4,096 neighbour pairs, that is pairs in the same or a
+forward-adjacent sector. Every range candidate of such a group is tested
+in all columns, so the event needs ``(P - P_anchor) / COLUMNS`` range
+cycles, with ``P`` its neighbour pairs and ``P_anchor`` those tested in
+anchor cycles. Four hits in each of the 64 sectors give 3,744 pairs and
+840 range cycles, and 91 hits in one sector give 4,095 pairs and 990. A
+group whose anchors lie in different sectors streams one span from the
+first anchor's neighbourhood to the last one's, and a candidate is then
+tested only in the columns whose anchors neighbour it. Such events can
+reach the cap well below 4,096 pairs: four hits in every sector but three
+in sector 0 (3,729 pairs) need 1,241 range cycles, and most events of 256
+randomly placed hits need more than 1,024. The budget of the requirements
+is therefore met only for events whose groups each lie in one sector
+(review R16). The counter ``ANCHORS_DROP`` shows how often real data
+reaches the cap.
 
 Segment cap: at most 256 segments are accepted, at most four entries a hit.
 Passes beyond either limit are dropped and counted, and the event is
@@ -353,8 +406,8 @@ Cycle budget
 An event's cycles in a partition are counted from the cycle in which the
 loader takes its first word to the cycle of ``disp_done``, without stall
 cycles of the return channel. With W dispatched words (N, or 1 for an empty
-event), ``a_g``, ``m_g`` and ``s_g`` the anchors, candidates and stall cycles
-of group *g*, and ``L_c`` the hits of chain *c*:
+event), ``a_g``, ``m_g`` and ``s_g`` the anchors, range candidates and stall
+cycles of group *g*, and ``L_c`` the hits of chain *c*:
 
 .. code-block:: text
 
@@ -363,10 +416,11 @@ of group *g*, and ``L_c`` the hits of chain *c*:
      + G * (N + GEN_TAIL)
      + sum_c (1 + 2 * L_c) + EXTRACT_TAIL
 
-A group's stall cycles are ``sum_j max(0, w_j - 1)``, where ``w_j`` adds 1
-for each pass accepted for candidate *j* whose two entries lie in different
-banks, and 2 for one whose entries share a bank. The tails are constants of
-``rrf_pkg``, which the model reads.
+A group's stall cycles are ``sum_j max(0, w_j - 1)`` over the candidates of
+its anchor cycles and its ranges, where ``w_j`` adds 1 for each pass
+accepted for candidate *j* whose two entries lie in different banks, and 2
+for one whose entries share a bank. The tails are constants of ``rrf_pkg``,
+which the model reads.
 
 Worst 256-hit event at the chosen 4 columns (tails 0, 4, 4, 5 and 6; a
 top turn-round of 16 cycles between ``disp_done`` and the next event's
@@ -379,7 +433,7 @@ load                                   256         256 words
 sector starts                          64          64 sectors
 sort and build drain                   260         256 hits
 anchors                                256         every hit is an anchor once
-pair streaming                         1,024       pair cap, 4,096 / ``COLUMNS``
+range candidates                       1,024       pair cap, 4,096 / ``COLUMNS``
 group tails                            256         64 groups
 write stalls                           512         at most 256 segments, 2 cycles each
 generations                            1,044       G = 4, 261 each
@@ -388,9 +442,16 @@ top turn-round                         16
 **total**                              **4,462**   bound 3,444 + 4,096 / 4 = 4,468
 =====================================  ==========  =====================================
 
+The builder's share is 2,048 cycles. Its worst case does not change when a
+group's own pairs are tested in its anchor cycles, because those cycles are
+the anchor reads that every group makes anyway, the cap counts only range
+candidates, and a pass adds at most two write cycles wherever it is found,
+so 256 segments never stall the stream for more than 512 cycles.
+
 At 16 columns the same sum is 3,502 against 3,700. Below 4 columns a group
-waits ``4 - COLUMNS`` more cycles after its anchors, because the ends of its
-ranges are not known earlier, so ``GROUP_TAIL`` is ``8 - COLUMNS`` there.
+waits ``4 - COLUMNS`` more cycles after its anchors, because the start of
+range B, which comes from the first anchor's sector, is not known earlier,
+so ``GROUP_TAIL`` is ``8 - COLUMNS`` there.
 
 ``GEN_MAX`` is derived from the same sum in ``rrf_pkg``, for any
 ``COLUMNS``. The core sustains one event every ``(3,444 + 4,096 /
@@ -583,6 +644,17 @@ in a stub's way is cut back above the stub. Without the stubs the
 partitions drew their current through the channels' straps, and the top's
 drop read 8.5%.
 
+Each VSS tap's stub runs from the inner VSS strap to the north edge across
+the north VDD strap, which is opened 5 um either side of it. At the west,
+middle and east taps a VDD TopMetal1 strap runs under the stub and would
+lose its vias to the north strap there. A TopMetal1 bridge of VDD under
+the stub joins the two ends of the opened strap, with vias on both sides,
+and takes that TopMetal1 strap with it. At the other two taps a VSS
+TopMetal1 strap lies under the stub, no VDD strap is cut off, and the gap
+stays open. Without the bridges, the rails of the north rows beside the
+cut-off straps carried the difference between neighbouring via stacks
+(run record "Metal1 rail beside the middle VDD tap").
+
 TopMetal1 runs north to south, so a partition's current travels the whole
 height of the partition in its own TopMetal1 straps. The partition's drop
 analysis is therefore fed only at the north ends of those straps, and the
@@ -615,5 +687,7 @@ The bench then covered 99.3% of the lines and 98.1% of the branches at the
 top and 98.6% and 96.8% in the partition, and runs the coverage check in
 CI. From here an RTL change needs a reason from a report, a review or a
 failing test. The outline above was stated at the same time. One review
-finding stays open at freeze: the builder's cycle budget on evenly spread
-events (review R14), which the build-budget check lists as a miss.
+finding stayed open at freeze, the builder's cycle budget on evenly spread
+events (review R14). The builder's candidate schedule was changed after
+freeze for it, as described under "Neighbor build", and the partition's
+layout predates that change.

@@ -30,9 +30,9 @@ build-budget-selftest:
 	@$(PYTHON) $(MODEL_DIR)/check_build_budget.py --cases $(CASES) --case workload --case small \
 		> $(BUDGET_DIR)/compact.log 2>&1 || { cat $(BUDGET_DIR)/compact.log; exit 1; }
 	@tail -n 3 $(BUDGET_DIR)/compact.log
-	@echo "build-budget-selftest: the workload with 512 candidate cycles must fail"
+	@echo "build-budget-selftest: the workload with 192 candidate cycles must fail"
 	@if $(PYTHON) $(MODEL_DIR)/check_build_budget.py --cases $(CASES) --case workload \
-		--pair-cycles 512 > $(BUDGET_DIR)/short.log 2>&1; then \
+		--pair-cycles 192 > $(BUDGET_DIR)/short.log 2>&1; then \
 		cat $(BUDGET_DIR)/short.log; \
 		echo "build-budget-selftest: FAIL the check passed a builder short of cycles"; exit 1; \
 	fi

@@ -706,28 +706,34 @@ def _build(result, sector, end, config, package):
             result.anchors_dropped = n - first
             break
 
-        # candidate ranges of the group
+        # candidate ranges of the group, without the sectors past a row edge
         s_lo, s_hi = sector[first], sector[last]
-        a_last = end[min(s_hi + 1, 63)] - 1
-        range_a = (first + 1, a_last)
-        if s_lo + 7 > 63:
+        a_last = end[s_hi if s_hi % 8 == 7 else s_hi + 1] - 1
+        range_a = (last + 1, a_last)
+        if s_lo >= package.SECTORS - 8:
             range_b = (0, -1)
         else:
-            range_b = (max(start_of(s_lo + 7), a_last + 1), end[min(s_hi + 9, 63)] - 1)
+            b_first = s_lo + 8 if s_lo % 8 == 0 else s_lo + 7
+            b_last = min(s_hi + 8 if s_hi % 8 == 7 else s_hi + 9, package.SECTORS - 1)
+            range_b = (max(start_of(b_first), a_last + 1), end[b_last] - 1)
         group = Group(g, last - first + 1, range_a, range_b)
         result.groups.append(group)
-        candidates = list(range(range_a[0], range_a[1] + 1)) + \
-            list(range(range_b[0], range_b[1] + 1))
 
-        for j in candidates:
-            # check the pair cap before the candidate
-            if issued >= package.PAIR_CYCLES:
-                result.pair_capped = True
-                result.anchors_dropped = n - first
-                group.cut = True
-                break
-            issued += 1
-            group.candidates += 1
+        # each anchor after the first is a candidate of the columns loaded before it
+        anchors = [(j, False) for j in range(first + 1, last + 1)]
+        streamed = [(j, True) for j in list(range(range_a[0], range_a[1] + 1))
+                    + list(range(range_b[0], range_b[1] + 1))]
+
+        for j, counted in anchors + streamed:
+            # check the pair cap before each streamed candidate
+            if counted:
+                if issued >= package.PAIR_CYCLES:
+                    result.pair_capped = True
+                    result.anchors_dropped = n - first
+                    group.cut = True
+                    break
+                issued += 1
+                group.candidates += 1
             xb, yb, tb = hits[j]
             write_cycles = 0
 
@@ -1105,6 +1111,15 @@ def self_test(package):
                     if is_forward_neighbour(sectors[a], sectors[b]))
         expect("neighbour pairs, spread %d" % spread, result.pairs_tested, pairs)
 
+    # Four hits a sector put each group in one sector. A row above the last
+    # streams 4 east hits from seven sectors and 12 hits below from six, 8
+    # at either edge (116); the last row streams only east (28).
+    if package.COLUMNS == 4:
+        even = [(128 * (s % 8) + 9 * k, 128 * (s // 8) + 7 * k, 0)
+                for s in range(64) for k in range(4)]
+        result = run_partition(even, False, Config.default(package), unlimited)
+        expect("range candidates, four hits a sector", result.candidates, 7 * 116 + 28)
+
     # check direction codes of the four axes and the diagonals
     expect("east", direction(30, 0), 0)
     expect("south", direction(0, 30), 8)
@@ -1130,10 +1145,10 @@ def self_test(package):
                                             owner_word(5, 1), owner_word(5, 2)])
     expect("square chain", [(c.hits, c.closed) for c in result.chains], [([0, 3, 2, 1], True)])
     expect("square phases", [result.phases[name] for name in ("anchors", "pair streaming",
-                                                               "write stalls")], [4, 3, 1])
+                                                               "write stalls")], [4, 0, 1])
     expect("square cycles", result.cycles,
            4 + package.LOAD_TAIL + package.PREFIX_CYCLES + 4 + package.SORT_TAIL
-           + 4 + 3 + 1 + package.GROUP_TAIL + 4 * (4 + package.GEN_TAIL) + 9
+           + 4 + 0 + 1 + package.GROUP_TAIL + 4 * (4 + package.GEN_TAIL) + 9
            + package.EXTRACT_TAIL)
     records, _ = fit_event(7, result, config)
     expect("square record", records, [pack_record(1, 0, 0, 0, 7, 4, 50, 50, 450)])

@@ -43,11 +43,14 @@ module rrf_neighbor_builder
   // candidate read. Its coordinates then load after the writer has taken the
   // old anchors for the last candidate, and its degree after that
   // candidate's degree has been written. The rest of the drain, DRAIN -
-  // GROUP_GAP, comes once at the end of the build, also for N = 0.
+  // GROUP_GAP, comes once at the end of the build, also for N = 0. The
+  // tail's second cycle reads the next group's last anchor, which must land
+  // before the tail ends, so GROUP_GAP is at least 3.
   localparam int GROUP_GAP = 4;
 
-  // With fewer than four anchors the range ends arrive after the first
-  // candidate that may lie beyond range A, so such groups wait.
+  // The start of range B is looked up a cycle after the first anchor
+  // arrives. With fewer than four anchors that is after the first candidate
+  // read, so such groups wait.
   localparam int WAIT_CYCLES = (COLUMNS < 4) ? 4 - COLUMNS : 0;
 
   localparam int GROUP_BITS = (GROUPS_MAX > 1) ? $clog2(GROUPS_MAX) : 1;
@@ -65,6 +68,7 @@ module rrf_neighbor_builder
   typedef struct packed {
     logic       valid;
     logic       anchor;
+    logic       probe;
     logic [7:0] index;
     logic [8:0] rel;
   } item_t;
@@ -109,6 +113,7 @@ module rrf_neighbor_builder
   logic [8:0]             base_q;
   logic [4:0]             count_q;
   logic                   last_q;
+  logic                   next_ranged_q;
   logic                   stop_q;
   logic [8:0]             cand_q;
   logic                   in_b_q;
@@ -117,7 +122,10 @@ module rrf_neighbor_builder
   logic [8:0]             b_end_q;
   logic                   b_none_q;
   logic [5:0]             s_hi_q;
-  logic                   hi_step_q;
+  logic [5:0]             s_lo_q;
+  logic                   a_step_q;
+  logic                   b_step_q;
+  logic                   lo_step_q;
   logic [11:0]            issued_q;
   logic [15:0]            sep_min_sq_q;
   logic [15:0]            sep_max_sq_q;
@@ -175,6 +183,8 @@ module rrf_neighbor_builder
   logic                    cap_group;
 
   logic                    anchor_read;
+  logic                    probe_read;
+  logic [5:0]              first_sector;
   logic                    a_more;
   logic [8:0]              b_start;
   logic                    b_first;
@@ -192,7 +202,8 @@ module rrf_neighbor_builder
   logic                    take_out;
   logic [5:0]              head_sector;
   logic                    first_head;
-  logic                    last_head;
+  logic                    probe_head;
+  logic                    hi_load;
   logic                    group_head;
   logic [8:0]              head_remain;
   logic [5:0]              lookup_sector;
@@ -262,7 +273,8 @@ module rrf_neighbor_builder
   assign last_group = remain <= 9'(COLUMNS);
   assign anchors    = last_group ? remain[4:0] : 5'(COLUMNS);
 
-  // issue reads of anchors, then of the candidates in ranges A and B
+  // Issue reads of anchors, then of the candidates in ranges A and B. Each
+  // anchor read is also a candidate of the columns loaded before it.
   assign first_anchor = (state_q == IDLE && start && n_hits != 9'd0) || (state_q == ANCHOR && count_q == 5'd0 && !freeze_q);
   assign anchor_read  = (state_q == IDLE && start && n_hits != 9'd0) || (state_q == ANCHOR && !freeze_q);
 
@@ -275,12 +287,21 @@ module rrf_neighbor_builder
   assign cap_now   = have && issued_q >= 12'(PAIR_CYCLES);
   assign cand_read = state_q == CAND && !freeze_q && have && !cap_now;
 
+  // Read the next group's last anchor early in the tail, so that its range
+  // ends are known before that group's anchors are read. A last group has
+  // no ranges and needs no such read.
+  assign probe_read = state_q == TAIL && count_q == 5'd1 && !freeze_q && !stop_q && next_ranged_q;
+
   always_comb begin
-    issue.valid  = anchor_read || cand_read;
+    issue.valid  = anchor_read || probe_read || cand_read;
     issue.anchor = anchor_read;
+    issue.probe  = probe_read;
     if (anchor_read) begin
       issue.index = 8'(base_q + 9'(count_q));
       issue.rel   = 9'(count_q);
+    end else if (probe_read) begin
+      issue.index = 8'(base_q + 9'(2 * COLUMNS - 1));
+      issue.rel   = '0;
     end else begin
       issue.index = cand_addr[7:0];
       issue.rel   = cand_addr - base_q;
@@ -306,6 +327,7 @@ module rrf_neighbor_builder
       base_q            <= '0;
       count_q           <= '0;
       last_q            <= 1'b0;
+      next_ranged_q     <= 1'b0;
       stop_q            <= 1'b0;
       cand_q            <= '0;
       in_b_q            <= 1'b0;
@@ -397,27 +419,56 @@ module rrf_neighbor_builder
         end
       endcase
 
-      // ranges open on the group's first anchor read
+      // Range A opens after the last anchor. A last group starts it at
+      // or beyond the last hit, which leaves it empty.
       if (first_anchor) begin
-        last_q <= last_group;
-        cand_q <= base_q + 9'd1;
-        in_b_q <= 1'b0;
+        last_q        <= last_group;
+        next_ranged_q <= remain > 9'(2 * COLUMNS);
+        cand_q        <= base_q + 9'(COLUMNS);
+        in_b_q        <= 1'b0;
       end
     end
   end
 
-  // Range ends come from the sector ends of the first and last anchors as
-  // their coordinates arrive. The last group needs none: range A runs to the
-  // last hit and range B is empty.
-  assign head_sector   = {head_hit[19:17], head_hit[9:7]};
-  assign first_head    = take && head.anchor && head.rel == 9'd0 && !last_q;
-  assign last_head     = take && head.anchor && head.rel == 9'(anchors - 5'd1) && !last_q;
-  assign group_head    = take && head.anchor && head.rel == 9'd0;
-  assign head_remain   = n_hits - {1'b0, head.index};
-  assign lookup_sector = hi_step_q ? ((s_hi_q > 6'd54) ? 6'd63 : s_hi_q + 6'd9)
-                       : first_head ? ((head_sector > 6'd57) ? 6'd63 : head_sector + 6'd6)
-                       : ((head_sector == 6'd63) ? 6'd63 : head_sector + 6'd1);
-  assign lookup        = sector_end[lookup_sector];
+  // The sector of group 0's last anchor is the first whose end lies beyond
+  // it, found by a binary search over the sector ends.
+  always_comb begin
+    logic [SECTORS-1:0] beyond;
+    for (int s = 0; s < SECTORS; s++) begin
+      beyond[s] = sector_end[s] >= 9'(COLUMNS);
+    end
+    first_sector = '0;
+    for (int step = SECTORS / 2; step >= 1; step = step / 2) begin
+      if (!beyond[first_sector + 6'(step - 1)]) begin
+        first_sector = first_sector + 6'(step);
+      end
+    end
+  end
+
+  // Range ends come from the sector ends, one lookup a cycle: the end of
+  // range A and then of range B from the last anchor's sector, and the start
+  // of range B a cycle after the first anchor arrives. A last group needs
+  // none: range A runs to the last hit and range B is empty.
+  assign head_sector = {head_hit[19:17], head_hit[9:7]};
+  assign first_head  = take && head.anchor && head.rel == 9'd0 && !last_q;
+  assign probe_head  = take && head.probe;
+  assign group_head  = take && head.anchor && head.rel == 9'd0;
+  assign head_remain = n_hits - {1'b0, head.index};
+  assign hi_load     = probe_head || (state_q == IDLE && start && n_hits > 9'(COLUMNS));
+
+  always_comb begin
+    logic [6:0] below;
+    below = {1'b0, s_hi_q} + ((s_hi_q[2:0] == 3'd7) ? 7'd8 : 7'd9);
+    if (a_step_q) begin
+      lookup_sector = (s_hi_q[2:0] == 3'd7) ? s_hi_q : s_hi_q + 6'd1;
+    end else if (b_step_q) begin
+      lookup_sector = below[6] ? 6'd63 : below[5:0];
+    end else begin
+      lookup_sector = (s_lo_q[2:0] == 3'd0) ? s_lo_q + 6'd7 : s_lo_q + 6'd6;
+    end
+  end
+
+  assign lookup = sector_end[lookup_sector];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -426,22 +477,35 @@ module rrf_neighbor_builder
       b_end_q   <= '0;
       b_none_q  <= 1'b0;
       s_hi_q    <= '0;
-      hi_step_q <= 1'b0;
+      s_lo_q    <= '0;
+      a_step_q  <= 1'b0;
+      b_step_q  <= 1'b0;
+      lo_step_q <= 1'b0;
     end else begin
-      hi_step_q <= last_head;
-      if (first_anchor) begin
-        a_end_q  <= last_group ? n_hits : base_q + 9'(anchors);
-        b_none_q <= last_group;
-      end else if (last_head) begin
-        a_end_q <= lookup;
-        s_hi_q  <= head_sector;
+      a_step_q  <= hi_load;
+      b_step_q  <= a_step_q;
+      lo_step_q <= first_head;
+      if (probe_head) begin
+        s_hi_q <= head_sector;
+      end else if (hi_load) begin
+        s_hi_q <= first_sector;
       end
       if (first_head) begin
-        lo_end_q <= lookup;
-        b_none_q <= head_sector > 6'd56;
+        s_lo_q   <= head_sector;
+        b_none_q <= head_sector[5:3] == 3'd7;
+      end else if (first_anchor && last_group) begin
+        b_none_q <= 1'b1;
       end
-      if (hi_step_q) begin
+      if (a_step_q) begin
+        a_end_q <= lookup;
+      end else if (first_anchor && last_group) begin
+        a_end_q <= n_hits;
+      end
+      if (b_step_q) begin
         b_end_q <= lookup;
+      end
+      if (lo_step_q) begin
+        lo_end_q <= lookup;
       end
     end
   end
@@ -505,7 +569,7 @@ module rrf_neighbor_builder
       .anchor_valid (anchor_valid[c]),
       .advance      (advance),
       .hit          (head_hit),
-      .hit_test     (head.valid && !head.anchor),
+      .hit_test     (head.valid && !head.probe),
       .hit_rel      (head.rel),
       .time_win     (time_win),
       .sep_min_sq   (sep_min_sq_q),
@@ -530,7 +594,7 @@ module rrf_neighbor_builder
       stage2_q <= '0;
       stage3_q <= '0;
     end else begin
-      stage1_q.valid  <= head.valid && !head.anchor;
+      stage1_q.valid  <= head.valid && !head.probe;
       stage1_q.index  <= head.index;
       stage1_q.rel    <= head.rel;
       stage1_q.degree <= head_deg;
@@ -855,5 +919,9 @@ module rrf_neighbor_builder
   // check that at most one read waits beside the output register
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(skid_q.valid && !take_skid && read_q.valid && out_q.valid && !take_out));
+
+  // check that the range lookups never meet and end before the ranges open
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({a_step_q, b_step_q, lo_step_q}) && !(cand_read && (a_step_q || b_step_q || lo_step_q)));
 
 endmodule
