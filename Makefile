@@ -97,8 +97,9 @@ ci-route: route
 route-rrf_partition: $(PART)/5_2_route.odb views
 route-rrf_core: $(TOP)/5_2_route.odb
 
-# Partition views, one corner a session, from the database named by VIEW_STAGE
-VIEW_STAGE ?= 5_2_route
+# Partition views, one corner a session, from the database named by VIEW_STAGE. The final
+# database carries the repairs on the extracted routes, which move the boundary timing.
+VIEW_STAGE ?= 6_final
 views: $(VIEWS)/rrf_partition_slow.lib
 
 $(PART)/views.stamp: $(PART)/$(VIEW_STAGE).odb FORCE
@@ -141,6 +142,94 @@ endef
 $(eval $(call gds_level,rrf_partition,,))
 $(eval $(call gds_level,rrf_core,$(VIEWS)/rrf_partition.lef,$(PART)/rrf_partition.gds))
 
+# Hand-off views of both levels, from the final databases into build/handoff/LEVEL/. OpenROAD
+# extracts the parasitics of the final DEF as the sign-off does, since the router's own extraction
+# read the top's worst setup 0.15 ns better than the sign-off's. Then one session for each corner
+# and mode. The top is characterized with the partition's views that its layout and sign-off read.
+HANDOFF := build/handoff
+HANDOFF_LEVELS := rrf_partition rrf_core
+.PHONY: handoff handoff-selftest
+
+# $(call handoff_level,level,block LEFs,more inputs)
+define handoff_level
+$(HANDOFF)/$(1)/views.stamp: $(FLOW)/$(1)/6_final.odb $(2) $(3) FORCE
+	@mkdir -p $(HANDOFF)/$(1)
+	@$(STAMP) $$@ $(FLOW)/$(1)/6_final.odb $(FLOW)/$(1)/6_final.def flow/handoff_spef.tcl flow/handoff.tcl \
+		flow/handoff_sdc.tcl flow/$(1).tcl $(COMMON) constraints/$(1).sdc $(2) $(3)
+
+$(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/views.stamp
+	@$$(call log_run,start handoff parasitics $(1))
+	HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(FLOW)/$(1)/6_final.def HANDOFF_LEFS="$(2)" HANDOFF_OUT=$(HANDOFF)/$(1) \
+		openroad -exit -no_splash -threads $(THREADS) flow/handoff_spef.tcl > $(FLOW)/$(1)/handoff_spef.log 2>&1 \
+		|| { tail -5 $(FLOW)/$(1)/handoff_spef.log; exit 1; }
+	@$$(call log_run,done handoff parasitics $(1))
+	$$(call layout,$(1),handoff,handoff_slow,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=slow HANDOFF_MODE=func)
+	$$(call layout,$(1),handoff,handoff_typ,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=typ HANDOFF_MODE=func)
+	$$(call layout,$(1),handoff,handoff_fast,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=fast HANDOFF_MODE=func)
+	$$(call layout,$(1),handoff,handoff_shift_slow,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=slow HANDOFF_MODE=shift)
+	$$(call layout,$(1),handoff,handoff_shift_typ,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=typ HANDOFF_MODE=shift)
+	$$(call layout,$(1),handoff,handoff_shift_fast,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=fast HANDOFF_MODE=shift)
+	$$(call layout,$(1),handoff_sdc,handoff_sdc_func,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_MODE=func)
+	$$(call layout,$(1),handoff_sdc,handoff_sdc_shift,HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_MODE=shift)
+
+$(HANDOFF)/$(1)/$(1).gds: $(FLOW)/$(1)/$(1).gds
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_level,rrf_partition,,))
+$(eval $(call handoff_level,rrf_core,$(VIEWS)/rrf_partition.lef,$(PARTITION_VIEW_FILES)))
+
+# Check every view against its layout, then write the manifest
+HANDOFF_CHECK = python3 flow/handoff_manifest.py --run-log $(FLOW)/run.log --signoff build/signoff
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level)_shift.sdc $(HANDOFF)/$(level)/$(level).gds)
+	$(HANDOFF_CHECK) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level)=$(FLOW)/$(level)/6_final.def) \
+		--manifest $(HANDOFF)/MANIFEST.txt
+
+# The check must refuse a partition's views with the netlist missing and the slow SPEF empty
+HANDOFF_BAD := build/handoff-selftest/rrf_partition
+handoff-selftest: $(HANDOFF)/rrf_partition/rrf_partition_shift.sdc $(HANDOFF)/rrf_partition/rrf_partition.gds
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for view in $(CURDIR)/$(HANDOFF)/rrf_partition/*; do ln -s $$view $(HANDOFF_BAD)/; done
+	rm $(HANDOFF_BAD)/rrf_partition.v $(HANDOFF_BAD)/rrf_partition_slow.spef
+	touch $(HANDOFF_BAD)/rrf_partition_slow.spef
+	@echo "handoff-selftest: expecting the check to fail on a missing netlist and an empty SPEF"
+	@if $(HANDOFF_CHECK) --level rrf_partition=$(HANDOFF_BAD)=$(PART)/6_final.def \
+		--manifest $(HANDOFF_BAD)/MANIFEST.txt > $(HANDOFF_BAD)/check.log 2>&1; then \
+		cat $(HANDOFF_BAD)/check.log; echo "FAIL: the check passed views with a missing and an empty file"; exit 1; \
+	fi
+	@cat $(HANDOFF_BAD)/check.log
+	@grep -q "rrf_partition.v is missing" $(HANDOFF_BAD)/check.log && grep -q "rrf_partition_slow.spef is empty" $(HANDOFF_BAD)/check.log \
+		|| { echo "FAIL: the check failed for another reason"; exit 1; }
+	@test ! -e $(HANDOFF_BAD)/MANIFEST.txt || { echo "FAIL: a manifest was written"; exit 1; }
+	@echo "PASS: the check refused the missing netlist and the empty SPEF, as it must"
+
+# Trial of the views as the chip team takes them: the top timed in sta from its hand-off files
+# against its sign-off run, and each LEF's pins and outline against its GDS in KLayout
+HANDOFF_JOBS ?= 3
+HANDOFF_PINS = python3 checks/handoff_pins.py
+.PHONY: handoff-trial handoff-trial-selftest
+
+handoff-trial: handoff
+	python3 checks/handoff_timing.py --handoff $(HANDOFF) --signoff $(CHECK_TOP_SIGNOFF) --work $(HANDOFF)/trial \
+		--jobs $(HANDOFF_JOBS)
+	$(HANDOFF_PINS) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level)/$(level).lef=$(HANDOFF)/$(level)/$(level).gds)
+
+# The pin comparison must catch a partition LEF whose first pin is moved by one micron
+handoff-trial-selftest: $(HANDOFF)/rrf_partition/rrf_partition_shift.sdc $(HANDOFF)/rrf_partition/rrf_partition.gds
+	@mkdir -p $(HANDOFF_BAD)
+	awk '!moved && $$1 == "RECT" { $$2 += 1; $$4 += 1; moved = 1 } { print }' $(HANDOFF)/rrf_partition/rrf_partition.lef \
+		> $(HANDOFF_BAD)/moved_pin.lef
+	@echo "handoff-trial-selftest: expecting the pin comparison to fail on a moved pin"
+	@if $(HANDOFF_PINS) --level rrf_partition=$(HANDOFF_BAD)/moved_pin.lef=$(HANDOFF)/rrf_partition/rrf_partition.gds \
+		> $(HANDOFF_BAD)/pins.log 2>&1; then \
+		cat $(HANDOFF_BAD)/pins.log; echo "FAIL: the comparison passed a moved pin"; exit 1; \
+	fi
+	@cat $(HANDOFF_BAD)/pins.log
+	@grep -q "^MISS rrf_partition: pin bist_done has" $(HANDOFF_BAD)/pins.log || { echo "FAIL: the comparison failed for another reason"; exit 1; }
+	@echo "PASS: the pin comparison found the moved pin, as it must"
+
 # Constraints and taps of each placed level, before routing
 early-rrf_partition: $(PART)/3_3_place.odb
 	signoff run $(SIGNOFF_DIR)/rrf_partition.toml --early $(PART)/3_3_place.def
@@ -169,9 +258,9 @@ clean-flow:
 FORCE:
 
 # Sign-off of the function: lock, design, bench and mutants at each level
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
-.PHONY: signoff-function ci pictures
+.PHONY: signoff-function pictures
 
 signoff-function:
 	signoff run $(SIGNOFF_DIR)/rrf_partition.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
@@ -179,8 +268,21 @@ signoff-function:
 	signoff run $(SIGNOFF_DIR)/rrf_core.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
 		--out build/signoff/function_rrf_core
 
+# Floorplan picture of the top from its final DEF: cells coloured by the region of the strip
+# they belong to, partitions, SRAMs and supply taps, labelled
+FLOORPLAN_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef) $(VIEWS)/rrf_partition.lef
+.PHONY: floorplan-picture
+
+$(TOP)/floorplan.png: $(TOP)/6_final.odb $(PART)/6_final.odb flow/floorplan_picture.py $(VIEWS)/rrf_partition.lef
+	klayout -zz -r flow/floorplan_picture.py -rd def_file=$(TOP)/6_final.def -rd top_name=rrf_core \
+		-rd block_def=$(PART)/6_final.def -rd lefs="$(FLOORPLAN_LEFS)" -rd width=1600 -rd out=$@
+
+floorplan-picture: $(TOP)/floorplan.png
+	cp $< doc/images/rrf_core_floorplan.png
+	@echo "doc/images/rrf_core_floorplan.png is generated by flow/floorplan_picture.py from $(TOP)/6_final.def; commit it as it is"
+
 # Layout pictures of the placed levels, for the documents
-pictures: $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
+pictures: floorplan-picture $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART)/3_3_place.def PICTURE_WIDTH=900 \
 		PICTURE_PNG=doc/images/rrf_partition_place.png openroad -exit -no_splash flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/3_3_place.def PICTURE_WIDTH=1200 \
@@ -199,19 +301,62 @@ build-budget-listed:
 		echo "build-budget: fails and is not listed in signoff/pending"; exit 1; \
 	fi
 
-# Sign-off of every level from the layouts, then the project's own scripts. Every step runs;
-# the target fails when any of them failed.
-.PHONY: signoff
+# Sign-off of every level from the layouts, then the project's own scripts. The partition's run
+# goes beside the scripts that need no sign-off report; the top's run reads the partition's
+# report, and the power and timing scripts read both. Every step runs; the target fails when
+# any of them failed. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_LOG := build/signoff/logs
+SIGNOFF_EARLY_CHECKS := equiv scan-shift bist-netlist route-check xcheck xcheck-selftest xcheck-netlist \
+	xcheck-netlist-selftest bench-random bench-random-selftest \
+	build-budget check-floorplan
+SIGNOFF_LATE_CHECKS := flat-timing flat-timing-selftest power-targets power-targets-selftest layout-figures \
+	layout-figures-selftest flat-drop flat-drop-selftest power-reports power-reports-selftest \
+	handoff handoff-selftest handoff-trial handoff-trial-selftest
+
+.PHONY: signoff signoff-levels signoff-early-checks signoff-late-checks
+
 signoff: gds
+	@mkdir -p $(SIGNOFF_LOG)
 	@status=0; \
-	signoff run $(SIGNOFF_DIR)/rrf_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/full_rrf_partition || status=1; \
-	signoff run $(SIGNOFF_DIR)/rrf_core.toml -j $(SIGNOFF_JOBS) --out build/signoff/full_rrf_core || status=1; \
-	for target in checks checks-selftest equiv scan-shift bist-netlist route-check; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-early-checks > $(SIGNOFF_LOG)/early_checks.log 2>&1 & early_pid=$$!; \
+	signoff run $(SIGNOFF_DIR)/rrf_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out build/signoff/full_rrf_partition || status=1; \
+	wait $$early_pid || status=1; \
+	echo "signoff: scripts beside the partition's run"; cat $(SIGNOFF_LOG)/early_checks.log; \
+	signoff run $(SIGNOFF_DIR)/rrf_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+		--out build/signoff/full_rrf_core || status=1; \
+	$(MAKE) --no-print-directory signoff-late-checks || status=1; \
+	grep -h '^signoff-checks:' $(SIGNOFF_LOG)/early_checks.log; \
 	exit $$status
 
-# What CI runs
-ci: model-check build-budget-listed build-budget-selftest signoff-function ci-flow route-check \
+# Each script runs, whatever the one before gave; a line per script says how it ended.
+signoff-early-checks signoff-late-checks:
+	@failed=0; \
+	for target in $(if $(filter signoff-early-checks,$@),$(SIGNOFF_EARLY_CHECKS),$(SIGNOFF_LATE_CHECKS)); do \
+		if $(MAKE) --no-print-directory $$target; then \
+			echo "signoff-checks: $$target passes"; \
+		else \
+			echo "signoff-checks: $$target FAILS"; failed=$$(( failed + 1 )); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# What CI runs. The sign-off of the function needs no layout, so it runs beside the flow
+# on its own threads; its log follows the flow's.
+CI_LOG := build/ci
+.PHONY: ci ci-layout
+ci:
+	@mkdir -p $(CI_LOG)
+	@echo "ci: function sign-off in the background, log $(CI_LOG)/signoff-function.log"
+	@$(MAKE) --no-print-directory signoff-function > $(CI_LOG)/signoff-function.log 2>&1 & function_pid=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$function_pid || { status=1; echo "ci: the function sign-off failed"; }; \
+	echo "ci: function sign-off"; cat $(CI_LOG)/signoff-function.log; \
+	exit $$status
+
+ci-layout: model-check build-budget-listed build-budget-selftest xcheck xcheck-selftest bench-random \
+	bench-random-selftest ci-flow route-check \
 	route-check-selftest early check-floorplan check-floorplan-selftest equiv equiv-selftest \
 	scan-shift scan-shift-selftest bist-netlist xcheck-netlist xcheck-netlist-selftest

@@ -38,10 +38,11 @@ CHECK_TOP_SPEF_slow  ?= $(call check_spef,$(CHECK_TOP_DIR),$(CHECK_TOP_SIGNOFF),
 CHECK_TOP_SPEF_fast  ?= $(call check_spef,$(CHECK_TOP_DIR),$(CHECK_TOP_SIGNOFF),fast,$(CHECK_TOP_SIGNED))
 
 .PHONY: flat-timing flat-timing-selftest power-targets power-targets-selftest flat-drop flat-drop-selftest layout-figures \
-  layout-figures-selftest xcheck-netlist xcheck-netlist-selftest checks checks-selftest
+  layout-figures-selftest xcheck-netlist xcheck-netlist-selftest checks checks-selftest power-reports power-reports-selftest
 
-checks: flat-timing power-targets flat-drop layout-figures xcheck-netlist
-checks-selftest: flat-timing-selftest power-targets-selftest flat-drop-selftest layout-figures-selftest xcheck-netlist-selftest
+checks: flat-timing power-targets flat-drop power-reports layout-figures xcheck-netlist
+checks-selftest: flat-timing-selftest power-targets-selftest flat-drop-selftest power-reports-selftest \
+  layout-figures-selftest xcheck-netlist-selftest
 
 # Netlists of both levels from their DEFs, without fill
 CHECK_NETLISTS := $(CHECKS_DIR)/netlist/rrf_core.v $(CHECKS_DIR)/netlist/rrf_partition.v
@@ -92,7 +93,7 @@ flat-timing-selftest: $(CHECK_NETLISTS)
 # Current density, feed points, drop maps and the levels' drop at 1.25 times the workload's power
 POWER_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAMS:%=$(CHECK_KIT)/sg13g2_sram/lef/%.lef) \
   $(CHECK_PART_VIEWS)/rrf_partition.lef
-POWER_ARGS = $(foreach lef,$(POWER_LEFS),--lef $(lef)) --pictures $(CHECKS_DIR)/pictures
+POWER_ARGS = $(foreach lef,$(POWER_LEFS),--lef $(lef)) $(CHECK_SRAMS:%=--estimate-macro %) --pictures $(CHECKS_DIR)/pictures
 
 power-targets:
 	@echo "power-targets: grid analyses in $(CHECK_PART_SIGNOFF) and $(CHECK_TOP_SIGNOFF)"
@@ -136,6 +137,33 @@ flat-drop-selftest:
 	  { tail -20 $(CHECKS_DIR)/selftest/flat_drop.out; echo "FAIL: the check failed for another reason"; exit 1; }
 	@echo "PASS: the flat drop failed on a grid cut off from its taps, as it must"
 
+# Power reports at 1.25 times the workload's power: drop maps, the worst segment of each layer and the
+# feed points' currents of each level and of the flat die, the latter from the flat drop run's currents
+POWER_REPORTS_DIR ?= $(CHECKS_DIR)/power_reports
+POWER_REPORT_ARGS = $(foreach lef,$(POWER_LEFS),--lef $(lef)) $(CHECK_SRAMS:%=--estimate-macro %) \
+  --pictures $(POWER_REPORTS_DIR) --picture-size 600
+
+power-reports: flat-drop
+	@echo "power-reports: both levels' grid analyses and the flat drop run in $(CHECKS_DIR)/flat_drop"
+	python3 checks/power_targets.py --level rrf_partition=$(CHECK_PART_SIGNOFF)=1.0=$(CHECK_PART_DEF) \
+	  --level rrf_core=$(CHECK_TOP_SIGNOFF)=0.6=$(CHECK_TOP_DEF) --flat flat=$(CHECKS_DIR)/flat_drop \
+	  --tech-lef $(CHECK_TECH_LEF) $(POWER_REPORT_ARGS) --tables $(POWER_REPORTS_DIR)/power_reports.rst \
+	  --report $(POWER_REPORTS_DIR)/power_reports.rpt
+
+# The flat die's currents must fail with every current limit of the LEF quartered
+power-reports-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	awk '$$1 == "DCCURRENTDENSITY" && $$2 == "AVERAGE" { $$3 = $$3 / 4 } { print }' $(CHECK_TECH_LEF) \
+	  > $(CHECKS_DIR)/selftest/quarter_limits.lef
+	@echo "power-reports-selftest: expecting a current of the flat die over 70% of quartered limits"
+	@if python3 checks/power_targets.py --flat flat=$(CHECKS_DIR)/flat_drop --tech-lef $(CHECKS_DIR)/selftest/quarter_limits.lef \
+	    $(POWER_REPORT_ARGS) --pictures $(CHECKS_DIR)/selftest/power_reports --report $(CHECKS_DIR)/selftest/power_reports.rpt \
+	    > $(CHECKS_DIR)/selftest/power_reports.out 2>&1; then \
+	  cat $(CHECKS_DIR)/selftest/power_reports.out; echo "FAIL: the power reports passed quartered limits"; exit 1; fi
+	@grep "flat .*of its limit" $(CHECKS_DIR)/selftest/power_reports.out || \
+	  { tail -20 $(CHECKS_DIR)/selftest/power_reports.out; echo "FAIL: the check failed for another reason"; exit 1; }
+	@echo "PASS: the power reports failed on quartered limits, as they must"
+
 # Utilization, channels and clock trees of both routed levels
 FIGURES_ARGS = \
   --level "name=rrf_partition,def=$(CHECK_PART_DEF),sdc=constraints/rrf_partition.sdc,spef_slow=$(CHECK_PART_SPEF_slow),spef_fast=$(CHECK_PART_SPEF_fast)" \
@@ -166,10 +194,12 @@ XCHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/s
     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 XCHECK_LIMIT_S ?= 600
 
-# $(call xcheck_run,top netlist,log): a shell line that leaves the exit status in code
+XCHECK_CASES ?= tests/cases
+
+# $(call xcheck_run,top netlist,log,cases folder): a shell line that leaves the exit status in code
 xcheck_run = mkdir -p $(dir $(2)) && \
   timeout $(XCHECK_LIMIT_S) $(SIM_FOUR_STATE) -nospecify +define+FUNCTIONAL --top xcheck_tb $(XCHECK_MODELS) \
-    $(1) $(XCHECK_PART_NETLIST) checks/xcheck_tb.sv > $(2) 2>&1; code=$$?; \
+    $(1) $(XCHECK_PART_NETLIST) checks/xcheck_tb.sv +cases=$(or $(3),$(XCHECK_CASES)) > $(2) 2>&1; code=$$?; \
   grep -h '^xcheck:' $(2) | head -30; grep -q '^XCHECK PASS' $(2) || [ $$code -ne 0 ] || code=1
 
 xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
@@ -180,7 +210,8 @@ xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
 	  if [ $$code -eq 0 ]; then echo "XCHECK PASS"; else echo "XCHECK FAIL (exit $$code)"; fi; } > $(CHECKS_DIR)/xcheck.rpt; \
 	tail -1 $(CHECKS_DIR)/xcheck.rpt; [ $$code -eq 0 ]
 
-# The run must fail on a top netlist whose hit_ready driver reads an undriven wire
+# The run must fail on a top netlist whose hit_ready driver reads an undriven wire, and on case small
+# with one of its expected records altered
 xcheck-netlist-selftest: $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/selftest
 	python3 checks/open_input.py $(XCHECK_TOP_NETLIST) $(CHECKS_DIR)/selftest/rrf_core_open.v --port hit_ready
@@ -190,3 +221,14 @@ xcheck-netlist-selftest: $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
 	if ! grep -q 'ERROR hit_ready is x' $(CHECKS_DIR)/selftest/xcheck.log; then \
 	  echo "FAIL: the run failed without finding hit_ready unknown"; exit 1; fi; \
 	echo "PASS: the four-state run found hit_ready unknown, as it must"
+	@mkdir -p $(CHECKS_DIR)/selftest/cases
+	cp $(XCHECK_CASES)/small.* $(CHECKS_DIR)/selftest/cases/
+	sed -i 's/^0040c06401900e90$$/0040c06401900e91/' $(CHECKS_DIR)/selftest/cases/small.rings.hex
+	@grep -q '^0040c06401900e91$$' $(CHECKS_DIR)/selftest/cases/small.rings.hex || \
+	  { echo "FAIL: the record to alter was not found"; exit 1; }
+	@echo "xcheck-netlist-selftest: expecting record 5 of case small unlike the altered one"
+	@$(call xcheck_run,$(XCHECK_TOP_NETLIST),$(CHECKS_DIR)/selftest/xcheck_record.log,$(CHECKS_DIR)/selftest/cases); \
+	if [ $$code -eq 0 ]; then echo "FAIL: the four-state run passed an altered record"; exit 1; fi; \
+	if ! grep -q 'ERROR record 5 is 0050c06401900e90' $(CHECKS_DIR)/selftest/xcheck_record.log; then \
+	  echo "FAIL: the run failed without finding the altered record"; exit 1; fi; \
+	echo "PASS: the four-state run rejected the altered record, as it must"

@@ -28,9 +28,9 @@ while {[gets $file line] >= 0} {
 close $file
 puts "flat-drop: power set on $count instances"
 
-# Feed each net at its pins, which stand at the five taps
+# Feed each net at its pins, which stand at the five taps, and keep each segment's current
 foreach net {VDD VSS} {
     check_power_grid -net $net
-    analyze_power_grid -net $net -voltage_file $work/$net.voltage.csv
+    analyze_power_grid -net $net -voltage_file $work/$net.voltage.csv -enable_em -em_outfile $work/$net.current.csv
 }
 puts "flat-drop: analysis finished"

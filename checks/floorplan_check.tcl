@@ -140,6 +140,12 @@ foreach name {VDD VSS} {
     }
 }
 
+# Outline: the top is a strip of about 4.5 to 1
+if {$level eq "rrf_core"} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    verdict [expr {abs($aspect - 4.5) <= 0.25}] "strip of about 4.5 to 1" [format "%.2f to 1 (%.2f by %.2f um)" $aspect [microns [$die dx]] [microns [$die dy]]] aspect
+}
+
 # Utilization: cells and SRAMs over the core that the partitions leave
 set cell_area 0.0
 set sram_area 0.0

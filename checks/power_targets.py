@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Current density, tap currents, drop shares and drop maps from the sign-off's grid analysis
+# Current density, feed points, drop shares and drop maps from the sign-off's grid analysis and the flat drop run
 
 import argparse
 import collections
@@ -20,6 +20,8 @@ NO_CURRENT = 1e-12
 SHAPES = {"SHAPE", "STRIPE", "FOLLOWPIN", "DRCFILL", "RING", "COREWIRE", "BLOCKWIRE", "IOWIRE", "PADRING",
           "BLOCKRING", "FILLWIRE", "FILLWIREOPC", "BLOCKAGEWIRE"}
 BIN = 20.0
+# An abstract macro's own grid: its pins, the straps over it and the vias up to TopMetal1
+MACRO_GRID = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"}
 
 
 class Problems(list):
@@ -97,7 +99,8 @@ def def_statements(path, section):
 
 def read_def(path, tech, nets):
     layout = {"units": 1000.0, "rects": {net: collections.defaultdict(list) for net in nets},
-              "vias": {net: [] for net in nets}, "cells": [], "die": None}
+              "vias": {net: [] for net in nets}, "cells": [], "masters": [], "pins": {net: [] for net in nets},
+              "die": None}
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -163,6 +166,23 @@ def read_def(path, tech, nets):
                 if words[at + 3] in ("E", "W", "FE", "FW"):
                     width, height = height, width
                 layout["cells"].append((words[1], x, y, x + width, y + height))
+                layout["masters"].append(words[2])
+
+    # Supply pins: a box on a layer at each port
+    for text in def_statements(path, "PINS"):
+        match = re.match(r"\s*-\s+(\S+)", text)
+        if not match or match.group(1) not in nets:
+            continue
+        for port in re.split(r"\+ PORT", text):
+            box = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not box or not place:
+                continue
+            if place.group(3) != "N":
+                sys.exit("power_targets: %s: a supply pin of %s is rotated" % (path, match.group(1)))
+            x, y = float(place.group(1)), float(place.group(2))
+            x1, y1, x2, y2 = (float(value) for value in box.groups()[1:])
+            layout["pins"][match.group(1)].append((box.group(1), (x + x1, y + y1, x + x2, y + y2)))
 
     # Supply wires and vias
     for text in def_statements(path, "SPECIALNETS"):
@@ -237,12 +257,17 @@ class Index:
 
 # The sign-off's grid analysis of one net
 
-def read_log(path):
+def read_log(path, net=None):
+    # A log of several nets gives the block of the one named
     figures = {}
+    current = None
     with open(path) as stream:
         for line in stream:
+            named = re.match(r"\s*Net\s*:\s*(\S+)", line)
+            if named:
+                current = named.group(1)
             match = re.match(r"\s*(Total power|Supply voltage|Worstcase IR drop)\s*:\s*([0-9.eE+-]+)", line)
-            if match:
+            if match and (net is None or current == net):
                 figures[match.group(1)] = float(match.group(2))
     return figures
 
@@ -256,7 +281,7 @@ def read_sources(path):
     return []
 
 
-def judge_net(level, net, folder, tech, layout, supply, args, problems):
+def signoff_inputs(level, net, folder, layout, problems):
     current_csv = os.path.join(folder, "ir", "%s.current.csv" % net)
     log = os.path.join(folder, "ir", "%s.log" % net)
     script = os.path.join(folder, "ir", "%s.tcl" % net)
@@ -265,13 +290,31 @@ def judge_net(level, net, folder, tech, layout, supply, args, problems):
             problems.append("%s %s: no %s" % (level, net, path))
             return None
     figures = read_log(log)
+    units = layout["units"]
+    sources = [(layer, tuple(value / units for value in box)) for layer, box in read_sources(script)]
+    return current_csv, figures, sources, log
+
+
+def flat_inputs(level, net, folder, layout, problems):
+    # The flat run feeds each net at the top's pins, and its log holds both nets
+    current_csv = os.path.join(folder, "%s.current.csv" % net)
+    log = os.path.join(folder, "flat_drop.log")
+    for path in (current_csv, log):
+        if not os.path.exists(path):
+            problems.append("%s %s: no %s" % (level, net, path))
+            return None
+    units = layout["units"]
+    sources = [(layer, tuple(value / units for value in box)) for layer, box in layout["pins"][net]]
+    return current_csv, read_log(log, net), sources, log
+
+
+def judge_net(level, net, inputs, tech, layout, supply, factor, args, problems):
+    current_csv, figures, sources, log = inputs
     if "Total power" not in figures or "Supply voltage" not in figures:
         problems.append("%s %s: no total power or supply in %s" % (level, net, log))
         return None
-    units = layout["units"]
-    sources = [(layer, tuple(value / units for value in box)) for layer, box in read_sources(script)]
     if not sources:
-        problems.append("%s %s: no feed points in %s" % (level, net, script))
+        problems.append("%s %s: no feed points for %s" % (level, net, current_csv))
         return None
 
     wires = {layer: Index(boxes) for layer, boxes in layout["rects"][net].items()}
@@ -284,6 +327,8 @@ def judge_net(level, net, folder, tech, layout, supply, args, problems):
     via_index = {pair: Index([grow(via["box"], reach) for via in members]) for pair, members in vias.items()}
     via_of_box = {pair: {grow(via["box"], reach): via for via in members} for pair, members in vias.items()}
     cells = Index([outline[1:] for outline in layout["cells"]])
+    srams = Index([grow(outline[1:], args.estimate_reach) for outline, master in zip(layout["cells"], layout["masters"])
+                   if master in args.estimate_macro])
 
     worst_wire = {}
     via_load = {}
@@ -358,9 +403,11 @@ def judge_net(level, net, folder, tech, layout, supply, args, problems):
             if limit is None:
                 problems.append("%s %s: %s has no DCCURRENTDENSITY" % (level, net, layer0))
                 limit = float("nan")
-            share = amps * 1e3 * args.scale / (limit * width)
+            share = amps * 1e3 * factor / (limit * width)
             if layer0 not in worst_wire or share > worst_wire[layer0][0]:
-                worst_wire[layer0] = (share, amps * 1e3 * args.scale, width, limit, (x0 + x1) / 2, (y0 + y1) / 2)
+                worst_wire[layer0] = (share, amps * 1e3 * factor, width, limit, (x0 + x1) / 2, (y0 + y1) / 2,
+                                      layer0 in MACRO_GRID
+                                      and any(True for _ in srams.holding((x0 + x1) / 2, (y0 + y1) / 2)))
 
     # Cuts: each via's current spread evenly over its cuts, taking its busiest connection as typical
     worst_cut = {}
@@ -371,15 +418,16 @@ def judge_net(level, net, folder, tech, layout, supply, args, problems):
             problems.append("%s %s: via %s has no cuts" % (level, net, via["name"]))
             continue
         layer = cut_layers[0]
-        per_cut = busiest * count / via["cuts"] * 1e3 * args.scale
+        per_cut = busiest * count / via["cuts"] * 1e3 * factor
         limit = tech["layers"][layer].get("limit_ma")
         if limit is None:
             problems.append("%s %s: %s has no DCCURRENTDENSITY" % (level, net, layer))
             continue
         share = per_cut / limit
         if layer not in worst_cut or share > worst_cut[layer][0]:
-            worst_cut[layer] = (share, per_cut, total * 1e3 * args.scale / via["cuts"], via["cuts"], limit,
-                                via["x"], via["y"], via["name"])
+            worst_cut[layer] = (share, per_cut, total * 1e3 * factor / via["cuts"], via["cuts"], limit,
+                                via["x"], via["y"], via["name"],
+                                layer in MACRO_GRID and any(True for _ in srams.holding(via["x"], via["y"])))
 
     # The ground net's log gives 0 V: both nets carry the power over the supply's voltage
     supply_current = figures["Total power"] / supply
@@ -441,22 +489,19 @@ def write_png(path, image):
                      + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
 
 
-def drop_map(level, folder, layout, path, problems):
+def drop_map(level, maps_in, layout, path, factor, times, size, problems):
     x0, y0, x1, y1 = layout["die"]
-    width = 900
+    width = size
     height = max(40, int(round(width * (y1 - y0) / (x1 - x0))))
-    if height > 900:
-        height, width = 900, max(40, int(round(900 * (x1 - x0) / (y1 - y0))))
+    if height > size:
+        height, width = size, max(40, int(round(size * (x1 - x0) / (y1 - y0))))
     maps = {}
     worst = {}
     for net in NETS:
-        voltage_csv = os.path.join(folder, "ir", "%s.voltage.csv" % net)
-        log = read_log(os.path.join(folder, "ir", "%s.log" % net)) if os.path.exists(
-            os.path.join(folder, "ir", "%s.log" % net)) else {}
-        if not os.path.exists(voltage_csv) or "Supply voltage" not in log:
+        voltage_csv, supply = maps_in[net]
+        if not os.path.exists(voltage_csv) or supply is None:
             problems.append("%s %s: no voltage map or supply" % (level, net))
             return None
-        supply = log["Supply voltage"]
         grid = [[None] * width for _ in range(height)]
         count = 0
         with open(voltage_csv) as stream:
@@ -488,14 +533,14 @@ def drop_map(level, folder, layout, path, problems):
         worst[net] = max(value for row in grid for value in row if value is not None)
     scale = max(worst.values()) or 1e-6
 
-    # Both nets on one scale, VDD above VSS, with the bar and its range
+    # Both nets on one scale, VDD above VSS, with the bar and its range, drawn at the judged power
     label = 22
     bar = 60
     canvas = [[(255, 255, 255)] * (width + bar + 10) for _ in range(2 * (height + label) + 30)]
     for number, net in enumerate(NETS):
         top = number * (height + label) + label
-        text_pixels(canvas, 4, top - 18, "%s %s drop to %.2f mV" % (level.replace("rrf_", ""), net,
-                                                                    worst[net] * 1e3), 3, (0, 0, 0))
+        text_pixels(canvas, 4, top - 18, "%s %s drop to %.2f mV at %.2fx" % (
+            level.replace("rrf_", ""), net, worst[net] * factor * 1e3, times), 3, (0, 0, 0))
         for line in range(height):
             for column in range(width):
                 value = maps[net][line][column]
@@ -505,27 +550,86 @@ def drop_map(level, folder, layout, path, problems):
         colour = colour_of(1.0 - line / max(1, span - 1))
         for column in range(width + 10, width + 30):
             canvas[label + line][column] = colour
-    text_pixels(canvas, width + 4, 2, "%.1f" % (scale * 1e3), 2, (0, 0, 0))
+    text_pixels(canvas, width + 4, 2, "%.1f" % (scale * factor * 1e3), 2, (0, 0, 0))
     text_pixels(canvas, width + 4, label + span + 6, "0 mV", 2, (0, 0, 0))
     write_png(path, canvas)
     return worst
 
 
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    text += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return text + [rule, ""]
+
+
+def level_tables(level, source, results, worst, supply, args):
+    """RST tables of one level: worst segment of each layer and cut, feed points, drop."""
+    title = "%s, %s" % ({"rrf_partition": "Partition", "rrf_core": "Top", "flat": "Flat die"}.get(level, level),
+                        source)
+    text = [title, "-" * len(title), ""]
+    rows = []
+    for net in NETS:
+        result = results.get(net)
+        if result is None:
+            continue
+        for layer, (share, milliamps, width, limit, x, y, estimate) in sorted(result["wires"].items()):
+            rows.append((net, layer, "%.1f, %.1f" % (x, y), "%.3f" % milliamps, "%.3f" % (limit * width),
+                         "%.1f%%" % (share * 100), "%.2f um wide%s" % (width, ", estimate" if estimate else "")))
+        for layer, (share, per_cut, mean, cuts, limit, x, y, name, estimate) in sorted(result["cuts"].items()):
+            rows.append((net, layer, "%.1f, %.1f" % (x, y), "%.4f" % per_cut, "%.3f" % limit,
+                         "%.1f%%" % (share * 100), "%d cuts%s" % (cuts, ", estimate" if estimate else "")))
+    text.append("Worst segment of each layer at %.2f times the peak workload's power, and the busiest cut of each "
+                "via layer:" % args.scale)
+    text.append("")
+    text += rst_table(("Net", "Layer", "At (um)", "mA", "Limit (mA)", "Of limit", "Note"), rows)
+    rows = []
+    for net in NETS:
+        result = results.get(net)
+        if result is None:
+            continue
+        for number, (layer, box, amps) in enumerate(result["sources"]):
+            rows.append((net, number, "%.2f" % ((box[0] + box[2]) / 2), "%.2f" % ((box[1] + box[3]) / 2),
+                         "%.2f" % (amps * 1e3 * result["factor"])))
+        rows.append((net, "total", "", "", "%.2f" % (result["fed_a"] * 1e3 * result["factor"])))
+    text.append("Current of each feed point (mA):")
+    text.append("")
+    text += rst_table(("Net", "Point", "x (um)", "y (um)", "mA"), rows)
+    if worst is not None:
+        factor = results[NETS[0]]["factor"] if results.get(NETS[0]) else 1.0
+        text.append("Worst drop: " + ", ".join("%s %.2f mV (%.3f%%)" % (net, worst[net] * factor * 1e3,
+                                                                       worst[net] * factor / supply * 100)
+                                              for net in NETS) + ".")
+        text.append("")
+    return text
+
+
+
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", action="append", required=True, metavar="NAME=SIGNOFF_FOLDER=SHARE_PCT[=DEF]")
+    parser.add_argument("--level", action="append", default=[], metavar="NAME=SIGNOFF_FOLDER=SHARE_PCT[=DEF]")
+    parser.add_argument("--flat", metavar="NAME=FOLDER", help="a flat drop run's folder, already at the scaled power")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and macro views, for their outlines")
     parser.add_argument("--via-reach", type=float, default=3.0, help="um from a via's cuts to the nodes it joins")
     parser.add_argument("--scale", type=float, default=1.25, help="times the workload's power")
     parser.add_argument("--em-share", type=float, default=0.70, help="of the LEF's current limit")
     parser.add_argument("--total-pct", type=float, default=2.0, help="drop of all levels at the scaled power")
+    parser.add_argument("--estimate-macro", action="append", default=[],
+                        help="a macro whose supply model is abstract: figures on it are estimates")
+    parser.add_argument("--estimate-reach", type=float, default=2.0, help="um round such a macro")
+    parser.add_argument("--tables", help="RST tables of every level")
     parser.add_argument("--report", required=True)
     parser.add_argument("--pictures", required=True)
+    parser.add_argument("--picture-size", type=int, default=900, help="pixels along a map's longer side")
     args = parser.parse_args()
+    if not args.level and not args.flat:
+        parser.error("give --level or --flat")
     problems = Problems()
     lines = []
+    tables = []
     drops = {}
 
     tech = {"layers": {}, "vias": {}, "macros": {}}
@@ -541,14 +645,17 @@ def main():
     lines.append("")
     os.makedirs(args.pictures, exist_ok=True)
 
-    for item in args.level:
-        level, folder, share_pct, *current = item.split("=")
+    levels = [("signoff",) + tuple(item.split("=")) for item in args.level]
+    if args.flat:
+        levels.append(("flat",) + tuple(args.flat.split("=")) + ("",))
+    for kind, level, folder, share_pct, *current in levels:
         print("power: %s from %s" % (level, folder))
-        definition = os.path.join(folder, "layout", "final.def")
+        flat = kind == "flat"
+        definition = os.path.join(folder, "flat.def" if flat else os.path.join("layout", "final.def"))
         report = os.path.join(folder, "report.json")
         if not os.path.exists(definition):
-            problems.append("%s: no sign-off layout in %s (layout/final.def)" % (level, folder))
-            lines += ["%s: not run, no sign-off results in %s" % (level, folder), ""]
+            problems.append("%s: no layout in %s (%s)" % (level, folder, os.path.basename(definition)))
+            lines += ["%s: not run, no results in %s" % (level, folder), ""]
             continue
 
         # The sign-off's results must be of the layout that is checked
@@ -563,24 +670,39 @@ def main():
             with open(report) as stream:
                 figures = json.load(stream).get("figures", {})
         layout = read_def(definition, tech, NETS)
-        supply = read_log(os.path.join(folder, "ir", "VDD.log")).get("Supply voltage", 0.0) \
-            if os.path.exists(os.path.join(folder, "ir", "VDD.log")) else 0.0
+        if flat:
+            log = os.path.join(folder, "flat_drop.log")
+            logs = {net: read_log(log, net) if os.path.exists(log) else {} for net in NETS}
+            voltage = {net: os.path.join(folder, "%s.voltage.csv" % net) for net in NETS}
+        else:
+            logs = {net: read_log(os.path.join(folder, "ir", "%s.log" % net))
+                    if os.path.exists(os.path.join(folder, "ir", "%s.log" % net)) else {} for net in NETS}
+            voltage = {net: os.path.join(folder, "ir", "%s.voltage.csv" % net) for net in NETS}
+        supply = logs["VDD"].get("Supply voltage", 0.0)
         if supply <= 0.0:
             problems.append("%s: no supply voltage in the VDD log" % level)
             supply = float("nan")
+        factor = 1.0 if flat else args.scale
         lines.append("%s (%s)" % (level, folder))
         workload_mw = figures.get("power_mw")
+        results = {}
         for net in NETS:
-            result = judge_net(level, net, folder, tech, layout, supply, args, problems)
+            inputs = (flat_inputs if flat else signoff_inputs)(level, net, folder, layout, problems)
+            result = None if inputs is None else judge_net(level, net, inputs, tech, layout, supply, factor, args,
+                                                           problems)
             if result is None:
                 lines.append("  %s: not judged" % net)
                 continue
+            result["factor"] = factor
+            results[net] = result
             print("power: %s %s: %d wire and %d via segments judged" % (level, net, result["counts"].get("wire", 0),
                                                                         result["counts"].get("via", 0)))
 
             # Power the currents stand for
-            ratio = None
-            if workload_mw:
+            if flat:
+                lines.append("  %s: currents at %.2f mW, already %.2f times the workloads' power" % (
+                    net, result["power_w"] * 1e3, args.scale))
+            elif workload_mw:
                 ratio = result["power_w"] * 1e3 / workload_mw
                 lines.append("  %s: currents at %.2f mW, the workload's %.2f mW (ratio %.3f), judged at %.2f times" % (
                     net, result["power_w"] * 1e3, workload_mw, ratio, args.scale))
@@ -594,8 +716,8 @@ def main():
 
             # Current density
             lines.append("  %-10s %8s %8s %8s %9s  %s" % ("layer", "mA", "width", "limit", "of limit", "at (um)"))
-            for layer, (share, milliamps, width, limit, x, y) in sorted(result["wires"].items()):
-                verdict = "" if share <= args.em_share else "  over"
+            for layer, (share, milliamps, width, limit, x, y, estimate) in sorted(result["wires"].items()):
+                verdict = ("" if share <= args.em_share else "  over") + ("  estimate" if estimate else "")
                 lines.append("  %-10s %8.3f %8.2f %8.3f %8.1f%%  %.1f %.1f%s" % (
                     layer, milliamps, width, limit * width, share * 100, x, y, verdict))
                 if not share <= args.em_share:
@@ -603,8 +725,8 @@ def main():
                         level, net, layer, milliamps, width, x, y, share * 100))
             lines.append("  %-10s %8s %8s %8s %9s  %s" % ("cut layer", "mA/cut", "mean", "limit", "of limit",
                                                            "via at (um)"))
-            for layer, (share, per_cut, mean, cuts, limit, x, y, name) in sorted(result["cuts"].items()):
-                verdict = "" if share <= args.em_share else "  over"
+            for layer, (share, per_cut, mean, cuts, limit, x, y, name, estimate) in sorted(result["cuts"].items()):
+                verdict = ("" if share <= args.em_share else "  over") + ("  estimate" if estimate else "")
                 lines.append("  %-10s %8.4f %8.4f %8.3f %8.1f%%  %s of %d cuts at %.1f %.1f%s" % (
                     layer, per_cut, mean, limit, share * 100, name, cuts, x, y, verdict))
                 if not share <= args.em_share:
@@ -620,35 +742,42 @@ def main():
             lines.append("  feed points at %.2f times (mA):" % args.scale)
             for number, (layer, box, amps) in enumerate(result["sources"]):
                 lines.append("    %2d  %-9s x %8.2f  y %8.2f  %8.3f" % (number, layer, (box[0] + box[2]) / 2,
-                                                                      (box[1] + box[3]) / 2, amps * 1e3 * args.scale))
+                                                                      (box[1] + box[3]) / 2, amps * 1e3 * factor))
             drawn = result["supply_current"]
-            lines.append("    total %.3f mA, the net draws %.3f mA" % (result["fed_a"] * 1e3 * args.scale,
-                                                                       drawn * 1e3 * args.scale))
+            lines.append("    total %.3f mA, the net draws %.3f mA" % (result["fed_a"] * 1e3 * factor,
+                                                                       drawn * 1e3 * factor))
             if abs(result["fed_a"] - drawn) > 0.02 * drawn:
                 problems.append("%s %s: the feed points carry %.3f mA, not the %.3f mA drawn" % (
-                    level, net, result["fed_a"] * 1e3, drawn * 1e3))
+                    level, net, result["fed_a"] * 1e3 * factor, drawn * 1e3 * factor))
             if any(amps <= 0.0 for _, _, amps in result["sources"]):
                 problems.append("%s %s: a feed point carries no current" % (level, net))
 
         # Drop map and share
         picture = os.path.join(args.pictures, "%s_drop.png" % level)
-        worst = drop_map(level, folder, layout, picture, problems)
+        maps_in = {net: (voltage[net], logs[net].get("Supply voltage")) for net in NETS}
+        worst = drop_map(level, maps_in, layout, picture, factor, args.scale, args.picture_size, problems)
         if worst is not None:
             percent = {net: drop / supply * 100 for net, drop in worst.items()}
-            drops[level] = max(percent.values())
-            # Sign-off holds each level to its share; this line only sets the two side by side
-            within = "within" if drops[level] <= float(share_pct) else "over"
-            own = figures.get("ir_drop_pct")
-            own = "%.3f" % own if isinstance(own, (int, float)) else "unknown"
-            lines.append("  drop at the workload's power: " + ", ".join(
-                "%s %.3f%% (%.2f mV)" % (net, percent[net], worst[net] * 1e3) for net in NETS)
-                + "; %s its share of %s%% (sign-off's ir_drop_pct %s)" % (within, share_pct, own))
-            lines.append("  map: %s" % picture)
+            if flat:
+                lines.append("  drop at %.2f times: " % args.scale + ", ".join(
+                    "%s %.3f%% (%.2f mV)" % (net, percent[net], worst[net] * 1e3) for net in NETS))
+            else:
+                drops[level] = max(percent.values())
+                # Sign-off holds each level to its share; this line only sets the two side by side
+                within = "within" if drops[level] <= float(share_pct) else "over"
+                own = figures.get("ir_drop_pct")
+                own = "%.3f" % own if isinstance(own, (int, float)) else "unknown"
+                lines.append("  drop at the workload's power: " + ", ".join(
+                    "%s %.3f%% (%.2f mV)" % (net, percent[net], worst[net] * 1e3) for net in NETS)
+                    + "; %s its share of %s%% (sign-off's ir_drop_pct %s)" % (within, share_pct, own))
+            lines.append("  map at %.2f times: %s" % (args.scale, picture))
             print("power: %s drop map in %s" % (level, picture))
         lines.append("")
+        source = ("flat drop run in %s" if flat else "sign-off run %s") % folder
+        tables += level_tables(level, source, results, worst, supply, args)
 
     # Both levels' drops add
-    if len(drops) == len(args.level):
+    if args.level and len(drops) == len(args.level):
         total = sum(drops.values()) * args.scale
         lines.append("total drop at %.2f times: %s = %.3f%% (limit %.1f%%)" % (
             args.scale, " + ".join("%s %.3f%%" % (level, value * args.scale) for level, value in drops.items()),
@@ -656,7 +785,7 @@ def main():
         if total > args.total_pct:
             problems.append("the levels' drops add up to %.3f%% at %.2f times, over %.1f%%" % (
                 total, args.scale, args.total_pct))
-    else:
+    elif args.level:
         lines.append("total drop: not judged, a level has no drop map")
     lines.append("")
     lines += ["FAIL: %s" % problem for problem in problems]
@@ -664,6 +793,19 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
+    if args.tables:
+        title = "Power reports"
+        preamble = [title, "=" * len(title), "",
+                    "Written by ``make power-reports`` (``checks/power_targets.py``) at %.2f times the peak "
+                    "workload's power," % args.scale,
+                    "from the runs named in each section. A via layer's figure is that of its busiest cut. A "
+                    "figure marked",
+                    "estimate lies on an SRAM's own grid, so it rests on the SRAM's Liberty power at the typical "
+                    "corner and",
+                    "on the abstract supply pins of its LEF.", ""]
+        with open(args.tables, "w") as stream:
+            stream.write("\n".join(preamble + tables))
+        print("power: tables in %s" % args.tables)
     print("\n".join(lines))
     sys.exit(1 if problems else 0)
 

@@ -1,11 +1,12 @@
 Layout checks
 =============
 
-The sign-off judges the partition and the top one level at a time. Five
+The sign-off judges the partition and the top one level at a time. The
 checks in ``checks/`` cover what that leaves open once both levels are
 routed: timing across the hierarchy, the current targets of the supply
 grid, the drop of the whole die in one analysis, a few figures of the floorplan and the clock trees, and the control
-outputs after reset from an unknown start. Each check reads the routed
+outputs after reset from an unknown start. The power reports gather the
+supply grid's figures of each level and of the die. Each check reads the routed
 layouts and the sign-off's own results, writes a short report into
 ``build/checks/``, and exits non-zero on a miss. A check that cannot run,
 because an input is missing, a tool stops or a result cannot be read, fails
@@ -21,10 +22,12 @@ Target                         What it does                                     
 =============================  ==================================================  =============================  ========
 ``make flat-timing``           both modes at both corners on the flat netlist      ``flat_timing.rpt``            5-10 min
 ``make power-targets``         current density, feed points, drop maps and shares  ``power_targets.rpt``          1 min
-``make flat-drop``             drop of the top with its four partitions flat       ``flat_drop.rpt``              10 min
+``make flat-drop``             drop of the top with its four partitions flat       ``flat_drop.rpt``              13 min
+``make power-reports``         drop maps, worst segments and feed points of both   ``power_reports/``             15 min
+                               levels and the flat die, after the flat drop run
 ``make layout-figures``        utilization, channels, clock latency and skew       ``layout_figures.rpt``         2 min
-``make xcheck-netlist``        four-state run of the netlists after reset          ``xcheck.rpt``                 < 1 min
-``make checks``                all five
+``make xcheck-netlist``        four-state run of the netlists with case small      ``xcheck.rpt``                 < 1 min
+``make checks``                all six
 ``make checks-selftest``       each check on a bad input, which it must fail
 =============================  ==================================================  =============================  ========
 
@@ -158,8 +161,15 @@ each of those points at 1.25 times the power. Each level's worst drop is
 set beside its share (1.0% for the partition, 0.6% for the top), which the
 sign-off judges itself, and the two are added and scaled for the total.
 ``build/checks/pictures/LEVEL_drop.png`` maps the drop of VDD above that of
-VSS on one scale, with the largest drop at the top of the bar. Grey areas
-have no cell pins, such as the SRAMs.
+VSS on one scale at 1.25 times the power, with the largest drop at the top
+of the bar. Grey areas have no cell pins, such as the SRAMs.
+
+A worst segment that lies on an SRAM's own grid (its pins, the Metal5
+straps over it and the vias up to TopMetal1) is marked ``estimate``. The
+SRAM's current comes from its Liberty power at the typical corner, which is
+the corner of the power analysis, and enters at the abstract supply pins of
+its LEF, so the path of that current inside and right above the SRAM is
+not known.
 
 Flat drop
 ---------
@@ -189,6 +199,29 @@ The report gives the worst drop in the top's own cells and in each
 partition copy, with the cell and its place, and sets the flat figure
 beside the sum of the two levels' own drops at the same scale.
 
+Power reports
+-------------
+
+``make power-reports`` runs the flat drop run and then
+``checks/power_targets.py`` on both levels' sign-off runs and on the flat
+run's currents, which ``checks/flat_drop.tcl`` writes beside its voltages.
+All figures are at 1.25 times the peak workload's power. The flat run's
+cells already carry that power, so its currents are taken as they are.
+For each level and for the flat die the report gives:
+
+* the drop map (``build/checks/power_reports/LEVEL_drop.png``, with
+  ``flat_drop.png`` for the die);
+* the worst segment of each supply layer, with its current, its limit and
+  its share of the limit, and the busiest cut of each via layer, judged
+  as in the power targets;
+* the current at each feed point: the north ends of the partition's
+  TopMetal1 straps, and the five taps a net of the top and of the die.
+
+``power_reports.rst`` holds the same figures as tables, and
+``power_reports.rpt`` the full listing. The target fails on the same
+misses as the power targets, for the flat die too, except the drop, which
+the flat drop run judges.
+
 Layout figures
 --------------
 
@@ -217,10 +250,19 @@ Four-state run
 partition's netlist in the simulator, with the kit's cell and SRAM models
 and no timing, so every register and memory word starts unknown. The bench
 first makes sure that the control outputs are unknown before the first
-clock edge. It then holds ``rst_n`` for 8 ``clk`` cycles and ``trst_n`` for
+clock edge. It then holds ``rst_n`` for 9 ``clk`` cycles and ``trst_n`` for
 100 ns, both at once with ``clk`` running, the least lengths of the
 interface specification. After that it reads ``ID`` over AHB-Lite and sends
 one empty event, which must come back as one record.
+
+The bench then runs case ``small`` from ``tests/cases`` (``XCHECK_CASES``
+names another folder). It writes the case's configuration and commits it,
+streams the 20 events without gaps and takes the records with
+``ring_ready`` low in about a quarter of the cycles. Each of the 26 records
+must equal the model's, with the event number one higher, because the empty
+event was event 0. An unknown from an unwritten register or memory word
+that reached the datapath's control would therefore show as a wrong or
+missing record. The case runs only when everything before it has passed.
 
 From the release of ``rst_n`` to the end, these outputs are sampled on
 every falling edge of their clock and must be 0 or 1:
@@ -235,9 +277,13 @@ Output                             Level
 =================================  ==========================================
 
 The run also fails when ``hit_ready`` does not rise within 64 cycles, when
-the event is not taken or no record returns, and on a time-out.
+the empty event is not taken or no record returns, when a word of the case
+waits more than 5,000 cycles, when a record is wrong, missing or extra, and
+on a time-out. The run takes about 5 s on the final netlists.
+
 ``make xcheck`` is the RTL's four-state run in the testbench, which this one
-does not replace.
+does not replace. It runs case ``small`` with the same checks, and every
+counter against the model's.
 
 Self-tests
 ----------
@@ -253,9 +299,13 @@ Target                         Bad input                                        
                                quartered
 ``flat-drop-selftest``         the flat layout without the top's TopMetal1 to   unconnected cells and shapes
                                TopMetal2 vias
+``power-reports-selftest``     the flat run's currents with every current       a wire or via of the flat die over
+                               limit of the LEF quartered                       70% of its limit
 ``layout-figures-selftest``    a channel bar of 20 um                           the top's channels over the bar
 ``xcheck-netlist-selftest``    the top's netlist with the input of the buffer   ``hit_ready`` unknown after reset
                                that drives ``hit_ready`` left undriven
+``xcheck-netlist-selftest``    case ``small`` with the fifth record's ``r2``    record 5 unlike the model's
+                               one higher
 =============================  ===============================================  ==================================
 
 Limits
@@ -270,3 +320,16 @@ levels' extractions see the other level only as a blockage, so the coupling
 between a partition's wires and the top's wires over it is not in the flat
 timing. The currents inside cells and macros, and inside the partition's
 pins at the top, are left to those blocks.
+
+The drop analysis (OpenROAD's) joins every node under a cell's supply pin
+to one node of the cell, through 1 mOhm each, and leaves these joins out of
+its current file. Along a row of cells the Metal1 rail is then
+short-circuited under each cell, and any difference in voltage between two
+via stacks drives its whole current through the short pieces of rail
+between cells. The current
+file therefore overstates the current of a rail that carries current from
+one stack to the next, and its currents do not add up at the ends of such
+pieces. The power targets take the file as it is, which errs on the safe
+side. A rail segment near the limit is worth a hand figure from the cells
+it serves and the voltages of its stacks (run record "Metal1 rail beside
+the middle VDD tap").

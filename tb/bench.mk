@@ -32,7 +32,7 @@ BENCH_CELLS ?= $(if $(shell grep -l sg13g2_slgcp_1 $(BENCH_RTL) 2>/dev/null),tb/
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_FILES)
 BENCH_CASE_ARG := $(if $(filter tests/cases,$(BENCH_CASES)),,+cases=$(BENCH_CASES))
 
-.PHONY: bench xcheck
+.PHONY: bench xcheck xcheck-selftest bench-random bench-random-selftest
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
@@ -80,3 +80,67 @@ xcheck:
 	grep -e 'unknown control' -e 'Error' $(BENCH_DIR)/xcheck.log | head -n 5; \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "xcheck: pass"; \
 	else echo "xcheck: FAIL (exit $$code, $(BENCH_DIR)/xcheck.log)"; exit 1; fi
+
+# The run must fail on case small with one of its expected records altered
+XCHECK_SELFTEST_DIR ?= $(BENCH_DIR)/selftest
+
+xcheck-selftest:
+	@mkdir -p $(XCHECK_SELFTEST_DIR)/cases
+	cp tests/cases/small.* $(XCHECK_SELFTEST_DIR)/cases/
+	sed -i 's/^0040c06401900e90$$/0040c06401900e91/' $(XCHECK_SELFTEST_DIR)/cases/small.rings.hex
+	@grep -q '^0040c06401900e91$$' $(XCHECK_SELFTEST_DIR)/cases/small.rings.hex || \
+	  { echo "FAIL: the record to alter was not found"; exit 1; }
+	@echo "xcheck-selftest: expecting a record of event 4 unlike the altered one"
+	@if $(MAKE) --no-print-directory xcheck BENCH_CASES=$(XCHECK_SELFTEST_DIR)/cases \
+	    BENCH_DIR=$(XCHECK_SELFTEST_DIR) > $(XCHECK_SELFTEST_DIR)/xcheck.out 2>&1; then \
+	  cat $(XCHECK_SELFTEST_DIR)/xcheck.out; echo "FAIL: the four-state run passed an altered record"; exit 1; fi
+	@grep -m1 'ring record .* of bench event 4: got' $(XCHECK_SELFTEST_DIR)/xcheck.log || \
+	  { tail -n 20 $(XCHECK_SELFTEST_DIR)/xcheck.log; echo "FAIL: the run failed for another reason"; exit 1; }
+	@echo "PASS: the four-state run rejected the altered record, as it must"
+
+# Two-state runs from a random start in every register and macro word, each seed on every run
+BENCH_RANDOM_SEEDS ?= 1 2
+BENCH_RANDOM_RUNS  ?= $(BENCH_RUNS)
+BENCH_RANDOM_DIR   ?= $(BENCH_DIR)/random
+
+# $(call bench_random,sources,runs,seeds,folder): a shell loop that leaves the number of failed runs in failed
+bench_random = failed=0; \
+  for seed in $(3); do \
+    for run in $(2); do \
+      log=$(4)/$$run.$$seed.log; \
+      start=$$(date +%s%N); \
+      $(call sim_two_state_random,$$seed) $(BENCH_DEFINES) --top $(BENCH_TOP) $(1) \
+        +test=$$run $(BENCH_CASE_ARG) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+      code=$$?; \
+      ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+      last=$$(grep -v '^- ' $$log | tail -n 1); \
+      if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+        printf 'bench-random: seed %-3s %-12s pass  %6d ms\n' $$seed $$run $$ms; \
+      else \
+        printf 'bench-random: seed %-3s %-12s FAIL  %6d ms  (%s)\n' $$seed $$run $$ms $$log; \
+        grep -m 3 -e 'ERROR' -e 'Error' $$log | sed 's/^/       /'; \
+        failed=$$(( failed + 1 )); \
+      fi; \
+    done; \
+  done
+
+bench-random:
+	@mkdir -p $(BENCH_RANDOM_DIR)
+	@if [ -z "$(call sim_two_state_random,1)" ]; then echo "bench-random: sim_two_state_random is not set (tools/sim.mk)"; exit 1; fi
+	@echo "bench-random: two-state runs, every register and macro word random at the start, seeds $(BENCH_RANDOM_SEEDS)"
+	@$(call bench_random,$(BENCH_SOURCES),$(BENCH_RANDOM_RUNS),$(BENCH_RANDOM_SEEDS),$(BENCH_RANDOM_DIR)); \
+	echo "bench-random: $$failed failed"; [ $$failed -eq 0 ]
+
+# The runs must fail on a loader that no longer clears the owner words of an event's hits
+bench-random-selftest:
+	@mkdir -p $(BENCH_RANDOM_DIR)/selftest
+	sed 's/assign owner_clear_valid = sorting;/assign owner_clear_valid = 1'"'"'b0;/' rtl/rrf_hit_loader.sv \
+	  > $(BENCH_RANDOM_DIR)/selftest/rrf_hit_loader.sv
+	@grep -q "owner_clear_valid = 1'b0;" $(BENCH_RANDOM_DIR)/selftest/rrf_hit_loader.sv || \
+	  { echo "FAIL: the owner clear was not found"; exit 1; }
+	@echo "bench-random-selftest: expecting wrong records with stale owner words"
+	@$(call bench_random,$(subst rtl/rrf_hit_loader.sv,$(BENCH_RANDOM_DIR)/selftest/rrf_hit_loader.sv,$(BENCH_SOURCES)),small,1,$(BENCH_RANDOM_DIR)/selftest); \
+	if [ $$failed -eq 0 ]; then echo "FAIL: the random runs passed a loader without the owner clear"; exit 1; fi
+	@grep -m1 'ring record' $(BENCH_RANDOM_DIR)/selftest/small.1.log || \
+	  { tail -n 20 $(BENCH_RANDOM_DIR)/selftest/small.1.log; echo "FAIL: the run failed for another reason"; exit 1; }
+	@echo "PASS: the random runs found the stale owner words, as they must"
