@@ -308,7 +308,7 @@ build-budget-listed:
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := build/signoff/logs
 SIGNOFF_EARLY_CHECKS := equiv scan-shift bist-netlist route-check xcheck xcheck-selftest xcheck-netlist \
-	xcheck-netlist-selftest bench-random bench-random-selftest \
+	xcheck-netlist-selftest bench-random bench-random-selftest bench-faults bench-faults-selftest \
 	build-budget check-floorplan
 SIGNOFF_LATE_CHECKS := flat-timing flat-timing-selftest power-targets power-targets-selftest layout-figures \
 	layout-figures-selftest flat-drop flat-drop-selftest power-reports power-reports-selftest \
@@ -357,6 +357,6 @@ ci:
 	exit $$status
 
 ci-layout: model-check build-budget-listed build-budget-selftest xcheck xcheck-selftest bench-random \
-	bench-random-selftest ci-flow route-check \
+	bench-random-selftest bench-faults bench-faults-selftest ci-flow route-check \
 	route-check-selftest early check-floorplan check-floorplan-selftest equiv equiv-selftest \
 	scan-shift scan-shift-selftest bist-netlist xcheck-netlist xcheck-netlist-selftest

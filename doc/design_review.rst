@@ -79,7 +79,8 @@ the fix; ``+test=NAME`` is a run of the top-level testbench.
        sequences ``MEN``, ``BIST_MEN`` and ``BIST_EN`` and holds them at 0
        in shift.
      - ``+test=bist`` (start in mid-traffic), ``+test=teststart`` (start bit
-       already set, ``tck`` stopped); assertions in the SRAM wrappers.
+       already set, ``tck`` stopped; BIST held while scan shifts in test
+       mode); assertions in the SRAM wrappers.
    * - R8
      - With ``rst_n`` alone asserted the fabric keeps issuing transfers; a
        reset response either loses writes, stalls the fabric or breaks the
@@ -97,7 +98,9 @@ the fix; ``+test=NAME`` is a run of the top-level testbench.
        signatures are static before done; the selected signature is copied
        into a holding register with a ready bit that is polled.
      - ``+test=bist`` reads every signature through the TAP with polling;
-       the BIST simulation on the final netlist; the crossing check.
+       ``make bench-faults`` (a read bit stuck at the last compare of a
+       macro in each column must read as fail); the BIST simulation on the
+       final netlist; the crossing check.
    * - R10
      - Fed all along its pins, the partition's analysis sees no drop in its
        850 um TopMetal1 run, and the top sees its pins as ideal.

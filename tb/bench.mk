@@ -32,15 +32,17 @@ BENCH_CELLS ?= $(if $(shell grep -l sg13g2_slgcp_1 $(BENCH_RTL) 2>/dev/null),tb/
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_FILES)
 BENCH_CASE_ARG := $(if $(filter tests/cases,$(BENCH_CASES)),,+cases=$(BENCH_CASES))
 
-.PHONY: bench xcheck xcheck-selftest bench-random bench-random-selftest
+.PHONY: bench xcheck xcheck-selftest bench-random bench-random-selftest bench-faults bench-faults-selftest
+
+# $(call bench_build,folder,sources): the bench binary folder/$(BENCH_TOP)
+bench_build = mkdir -p $(1) && echo "bench: building $(BENCH_TOP) from $(words $(2)) files in $(1)" && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module $(BENCH_TOP) $(BENCH_DEFINES) -j $(BENCH_JOBS) \
+    --Mdir $(1)/obj -o ../$(BENCH_TOP) $(2) > $(1)/build.log 2>&1 \
+    || { tail -n 30 $(1)/build.log; exit 1; }
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_SOURCES)
-	@mkdir -p $(BENCH_DIR)
-	@echo "bench: building $(BENCH_TOP) from $(words $(BENCH_SOURCES)) files"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(BENCH_TOP) $(BENCH_DEFINES) -j $(BENCH_JOBS) \
-	  --Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	@$(call bench_build,$(BENCH_DIR),$(BENCH_SOURCES))
 
 # Each run passes when its last line of its own (not Verilator's report) is BENCH PASS.
 bench: $(BENCH_DIR)/$(BENCH_TOP)
@@ -144,3 +146,44 @@ bench-random-selftest:
 	@grep -m1 'ring record' $(BENCH_RANDOM_DIR)/selftest/small.1.log || \
 	  { tail -n 20 $(BENCH_RANDOM_DIR)/selftest/small.1.log; echo "FAIL: the run failed for another reason"; exit 1; }
 	@echo "PASS: the random runs found the stale owner words, as they must"
+
+# Memory faults through the TAP. The injector forces read data inside the macros, which the
+# sign-off's bench may not do and which its flattened builds could not resolve, so this run
+# has a build of its own and is not among the sign-off's runs.
+BENCH_FAULT_DIR     ?= $(BENCH_DIR)/faults
+BENCH_FAULT_SOURCES := $(BENCH_SOURCES) tb/rrf_tb_faults.sv
+
+# $(call bench_fault_run,folder): a shell line that leaves the run's status in code
+bench_fault_run = start=$$(date +%s%N); \
+  $(1)/$(BENCH_TOP) +test=bistfault $(BENCH_CASE_ARG) +period_ns=$(BENCH_PERIOD) > $(1)/bistfault.log 2>&1; \
+  code=$$?; ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  last=$$(grep -v '^- ' $(1)/bistfault.log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/bistfault.log; then \
+    code=0; else code=1; fi; \
+  grep -e 'bistfault: ' -e '%Error' $(1)/bistfault.log | grep -v 'Verilog .stop' | sed 's/^/bench-faults: /'; \
+  echo "bench-faults: exit $$code after $$ms ms ($(1)/bistfault.log)"
+
+$(BENCH_FAULT_DIR)/$(BENCH_TOP): $(BENCH_FAULT_SOURCES)
+	@$(call bench_build,$(BENCH_FAULT_DIR),$(BENCH_FAULT_SOURCES))
+
+bench-faults: $(BENCH_FAULT_DIR)/$(BENCH_TOP)
+	@echo "bench-faults: one stuck read bit in chosen macros, fail must be read through the TAP"
+	@$(call bench_fault_run,$(BENCH_FAULT_DIR)); [ $$code -eq 0 ]
+
+# The run must fail on a top whose column merge takes partition 3's done inverted, which
+# captures fail two cycles early
+BENCH_FAULT_SELFTEST_DIR ?= $(BENCH_FAULT_DIR)/selftest
+
+bench-faults-selftest:
+	@mkdir -p $(BENCH_FAULT_SELFTEST_DIR)
+	sed 's/<= part_bist_done\[k\] & slot_bist_done\[k\];/<= (part_bist_done[k] ^ (k == 3)) \& slot_bist_done[k];/' \
+	  rtl/rrf_core.sv > $(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv
+	@grep -q '(part_bist_done\[k\] ^ (k == 3))' $(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv || \
+	  { echo "FAIL: the column merge was not found"; exit 1; }
+	@$(call bench_build,$(BENCH_FAULT_SELFTEST_DIR),$(subst rtl/rrf_core.sv,$(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv,$(BENCH_FAULT_SOURCES)))
+	@echo "bench-faults-selftest: expecting a pass reported for partition 3's last read"
+	@$(call bench_fault_run,$(BENCH_FAULT_SELFTEST_DIR)); \
+	if [ $$code -eq 0 ]; then echo "FAIL: the fault run passed a merge that loses partition 3's fail"; exit 1; fi
+	@grep -q 'macro 27, read 1280 of 1280: BIST reports pass with a faulty read' $(BENCH_FAULT_SELFTEST_DIR)/bistfault.log || \
+	  { tail -n 20 $(BENCH_FAULT_SELFTEST_DIR)/bistfault.log; echo "FAIL: the run failed for another reason"; exit 1; }
+	@echo "PASS: the fault run found the lost fail bit, as it must"
