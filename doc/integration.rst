@@ -7,8 +7,8 @@ block to its north and the trigger-decision block to its south, takes its
 configuration over AHB-Lite and is tested through an IEEE 1149.1 TAP. The
 ports, registers and protocols are in the interface specification, and each
 figure below names the run that gave it. Release 1.0 is built from the
-layouts of commit ``31dd2cc``. Its sign-off is OPEN, with the mutant score
-as the one open check (see Open items).
+layouts of commit ``7c40784`` (run ``release-1.0``), and both levels give
+SIGNOFF PASS. The items that stay open are listed at the end.
 
 Outline
 -------
@@ -161,12 +161,12 @@ Scan
 The block has 20 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 3 run through the block's own logic and hold 1,152 or 1,153
 flops each. Chains ``4k`` to ``4k+3`` run through partition *k* and hold
-1,052 or 1,053 flops each. To shift, set the test-mode bit with
+1,055 or 1,056 flops each. To shift, set the test-mode bit with
 ``TEST_MODE``, then hold ``scan_en`` high and shift at up to 25 MHz on
 ``clk`` (40 ns, the period that ``shift`` was signed off at). Out of test
 mode ``scan_en`` has no effect. The memories are disabled while scan
 shifts. Every chain shifted end to end on the final netlists (``make
-scan-shift``, 2026-12-23). No test patterns come with this release.
+scan-shift``, run ``release-1.0``). No test patterns come with this release.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -199,7 +199,7 @@ all others                   256 by 32         0x0C49622D
 
 The reference model computes these values from the March sequence and the
 MISR. The final netlists gave all 28 through the TAP, with ``done`` seen
-after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, 2026-12-23).
+after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``release-1.0``).
 When BIST ends, the block returns to normal operation through its own
 reset. Done, fail and the signatures hold until the next reset or start.
 
@@ -259,9 +259,6 @@ Open items
 These stand open at release 1.0, each with its figure in the project's
 pending list (run ``release-1.0``):
 
-* The top's mutant score is 25 of 30 caught (83.3%) against a bar of 85%.
-  The five survivors change no port in any mode that the block defines
-  with good macros.
 * An event whose sectors hold hit counts that are not multiples of four
   can need more than the builder's 1,024 candidate cycles well below 4,096
   neighbour pairs. Anchors are then dropped, and the event is flagged as

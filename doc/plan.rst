@@ -65,7 +65,7 @@ the layout meets the clock in both, by 0.03 ns before and 0.01 ns after, on
 the same path from the loader's hit count to the builder's state.
 
 =====================  ==============  ==============
-Figure                 Commit 32410db  Commit 81b0631
+Figure                 Commit ba69848  Commit 19235e7
 =====================  ==============  ==============
 cells                  28,680          28,256
 cells without buffers  27,251          26,901

@@ -144,6 +144,60 @@ the die. The records below give the paths, causes and fixes.
      - not run
      - not run
      - 7.050 (VDD 1.017%, VSS 0.823%)
+   * - em-rail
+     - top
+     - GDS, sign-off slack, electrical, routing, power, ir, grid and drc
+     - +0.199 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - not read
+     - 0
+     - 7.050 (Metal1 27.9% of its limit; flat VDD 0.925%, VSS 0.823%)
+   * - closure (trial 6)
+     - top
+     - detailed routing, stopped
+     - not run
+     - not run
+     - not run
+     - 1,695 tracks, allowed
+     - 459 after 8 passes
+     - 7.050
+   * - closure (trial 9)
+     - both
+     - sign-off slack and electrical
+     - +0.074 / +0.158
+     - 0
+     - +0.091 / +0.076
+     - 0
+     - 0
+     - 1.342 / 7.050
+   * - signoff-3
+     - both
+     - full sign-off at ``5ed2924``; partition SIGNOFF PASS, top SIGNOFF OPEN (mutants 25 of 30)
+     - +0.074 / +0.158
+     - 0
+     - +0.091 / +0.076
+     - 0
+     - 0
+     - 1.342 / 7.050
+   * - release-1.0
+     - partition
+     - full sign-off at ``7c40784``, SIGNOFF PASS
+     - +0.074
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.342
+   * - release-1.0
+     - top
+     - full sign-off at ``7c40784``, SIGNOFF PASS
+     - +0.158
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 7.050
 
 Records
 -------
@@ -161,3 +215,9 @@ Records
    2026-12-23-signoff
    2026-12-23-signoff-2
    2026-12-23-flat-drop
+   2026-12-23-xcheck
+   2026-12-23-handoff-trial
+   2026-12-23-em-rail
+   2026-12-23-power-reports
+   2026-12-23-closure
+   2026-12-24-release

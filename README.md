@@ -9,74 +9,74 @@ ring records south. Configuration and counters sit on an AHB-Lite slave;
 memory BIST over all 28 SRAMs and full scan are reached through an
 IEEE 1149.1 TAP. The top level is `rrf_core`.
 
-![Routed top level: the strip with the four slot SRAMs above the four partitions](doc/images/rrf_core_route.png)
+![Floorplan of the top: the strip of top-level logic along the north edge above the four partitions, with the four slot SRAMs, the fitter, the AHB-Lite slave, the TAP and the ten supply taps](doc/images/rrf_core_floorplan.png)
 
-The picture is drawn by `flow/picture.tcl` when `make gds` merges the top's
-GDS. The design is **not signed off**. Both levels are routed to GDS at full
-size. The partition `rrf_partition` gives SIGNOFF PASS; the top gives
-SIGNOFF OPEN, with every check passing but mutants (24 of 30 caught, bar
-85%). That miss stands in `signoff/pending` with the top strip's
-utilization, the builder's cycle budget and one Metal1 rail of the top over
-the electromigration target. The RTL is frozen (see `doc/plan.rst`, RTL freeze).
+The floorplan is drawn from the top's final DEF by `flow/floorplan_picture.py`
+(`make floorplan-picture`, which writes the picture into `doc/images/`): each
+cell of the strip takes the colour of the unit whose registers it serves, and
+the grey boxes inside the partitions are their six SRAMs.
+
+This is **release 1.0** (tag `v1.0`). Both levels are **signed off**: the
+partition `rrf_partition` and the top `rrf_core` each give SIGNOFF PASS. The
+own check `make build-budget` fails on two listed events, and the outline
+misses the strip's utilization and aspect ratio. Each open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Sign-off figures come from run `signoff-2` of 2026-12-23: both levels'
-layouts of commit `31dd2cc`, the bench of `bfab2f0` and the top's
-configuration of `8db3837`, recorded in `runs/signoff.csv`; see
-`runs/2026-12-23-signoff-2.rst`. The own checks of the power grid are from
-the same runs (`runs/2026-12-23-flat-drop.rst`). Slack is the sign-off
-command's, with its own extraction and 5% OCV.
+Every figure below comes from run `release-1.0` of 2026-12-24: `make` and
+`make signoff SIGNOFF_RECORD=--record` in a clean checkout of commit
+`7c40784` with an empty `build/` and an empty HOME, at 12 threads, recorded
+in `runs/signoff.csv` and `runs/2026-12-24-release.rst`. The commits after
+`7c40784` change only documents, run records and pictures. Slack is the
+sign-off command's, with its own extraction and 5% OCV.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.139 ns, top +0.078 ns (func, slow; shift +4.337 ns), 42 of 42 items | sign-off `slack` |
-| Hold at the fast corner | partition +0.063 ns, top +0.062 ns (fast, both modes) | sign-off `slack` |
-| Flat timing across the hierarchy | func: setup +0.078 ns (slow), hold +0.062 ns (fast); shift: setup +4.337 ns, hold +0.062 ns; final layouts with the sign-off's parasitics | `make flat-timing` |
+| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.074 ns, top +0.158 ns (func, slow); shift +18.442 ns and +4.375 ns | sign-off `slack` (30 and 42 items) |
+| Hold at the fast corner | partition +0.091 ns (func), +0.105 ns (shift); top +0.084 ns (func), +0.076 ns (shift) | sign-off `slack` |
+| Flat timing across the hierarchy | func: setup +0.074 ns (slow), hold +0.085 ns (fast); shift: setup +4.375 ns, hold +0.085 ns; both netlists with the sign-off's parasitics | `make flat-timing` |
 | TCK 20 MHz, asynchronous; crossings | every crossing listed and proved (13 of 13 at the top) | sign-off `crossings` |
-| Modes func and shift (25 MHz) | both timed at both corners | sign-off `slack`, `corners` |
+| Modes func and shift (25 MHz) | both timed at the slow, typical and fast corners | sign-off `slack`, `corners` |
 | Port budgets (hit 2.6 ns, AHB 3.5 ns, ring 2.9 ns, TAP and scan 40%) | met | sign-off `slack` |
 | Slew, capacitance, fanout | 19 of 19 at each level | sign-off `electrical` |
 | Sustained one event per (3,444 + 4,096/COLUMNS)/4 cycles, 1,117 at 4 columns | 931 cycles an event on the workload (RTL) | bench `+test=workload` |
-| Builder: every event within 4,096 neighbour pairs built in 4,096/COLUMNS cycles | missed on evenly spread events (1,116 cycles, 44 anchors dropped) | `make build-budget`, listed |
-| Partition cells, at most 52,000 | 28,674 at 4 columns | sign-off `size` |
-| Top cells, at most 56,000 | within (sign-off `size` passes) | sign-off `size` |
-| Strip of about 4.5:1 | 5,359.68 by 1,315.44 um, 4.1:1 (7.050 mm2); the outline is a `die_area_um2` goal of each level's configuration, met (`--only goals,placement` on the final layouts; the full runs of `signoff-2` predate the goal) | `make check-floorplan`, sign-off `goals` |
-| Utilization 62% | partition 62.6%, top strip 50.7% (listed: the strip at 62% does not route) | `make check-floorplan` |
-| Channels at most 30 um | 29.76 um | `make check-floorplan`, `make layout-figures` |
-| Layers: partition Metal1-Metal5, top to TopMetal1, TopMetal2 power | routed with 0 router violations at both levels | sign-off `routing` |
-| Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: top VDD 0.46%, VSS 0.35% with the partitions' 163 mW counted; partition VDD 0.451%; flat run of the die at 1.25 times: VDD 1.017%, VSS 0.823% | sign-off `ir`, `make power-targets`, `make flat-drop` |
-| Electromigration under 70% of the LEF limit at 1.25 times power | partition's worst Metal1 rail 24%; top's worst Metal1 rail 77.7% at (2663.1, 1300.3) beside the middle VDD tap (listed, `rrf_core.em`), every other layer at most 25.7%; levels' drops add to 1.138% at 1.25 times against 2% | `make power-targets` |
-| DRC, LVS | clean at both levels (top DRC 3 of 3 in 70 minutes, LVS 11 of 11, partition's run in place) | sign-off `drc`, `lvs` |
-| 20 scan chains balanced within 10% | 1,052 to 1,153 flops a chain | `make check-floorplan` |
-| Line and branch coverage 90% | top 99.3% and 98.1%, partition 98.6% and 96.8% | sign-off `coverage` |
-| Mutants | partition passes; top 24 of 30 (80%, bar 85%), listed | sign-off `mutants` |
+| Builder: every event within 4,096 neighbour pairs built in 4,096/COLUMNS cycles | the directed events pass (four hits a sector 840 cycles, one full sector 990, two full rows 1,016, exactly 4,096 pairs 928); 2 of 166 events miss, case `uneven` (listed) | `make build-budget` |
+| Partition cells | 28,250 synthesized, 26,893 placed cells without buffers and ties (planned 52,000 at most) | sign-off `size` |
+| Top cells | 32,001 synthesized, 30,206 without buffers and ties (planned 56,000 at most) | sign-off `size` |
+| Outline fixed at RTL freeze | die 5,359.68 by 1,315.44 um (7.050 mm2), partition 1,309.92 by 1,024.38 um; both `die_area_um2` goals met | sign-off `goals` |
+| Strip of about 4.5:1 | 4.07 to 1 (listed) | `make check-floorplan` |
+| Utilization 62% | partition 62.5%, top strip 50.8% (listed) | `make check-floorplan` |
+| Channels at most 30 um | 29.76 um | `make check-floorplan` |
+| Layers: partition Metal1-Metal5, top to TopMetal1, TopMetal2 power | routed with 0 router violations at both levels | sign-off `routing`, `make route-check` |
+| Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.342%, VSS 0.480%; top VDD 0.383%, VSS 0.351% with the partitions' 163 mW counted; at 1.25 times the levels' own runs add to 1.079%, and the flat run of the die with its four partitions gives VDD 0.883%, VSS 0.833% (255.5 mW) | sign-off `ir`, `make power-targets`, `make flat-drop` |
+| Electromigration under 70% of the LEF limit at 1.25 times power | worst segment: partition 27.9% (VSS Metal1 rail), top 33.6% (VDD Metal1 rail at 2745.2, 1300.3 um, beside the middle VDD tap), every other layer and via class at most 21.0% at either level; the solver's figure on the rail beside a tap was 77.7% before the grid's bridges and is 8.5% by hand (run `em-rail`) | `make power-targets`, `make power-reports` |
+| Power at the peak workload (typical corner) | partition 40.72 mW, top 204.4 mW with its four partitions | sign-off `power` |
+| DRC, LVS | clean at both levels (862 rules; top DRC 83 minutes), LVS 11 of 11 at each level | sign-off `drc`, `lvs` |
+| 20 scan chains balanced within 10% | 1,055 to 1,153 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
+| Line and branch coverage 90% | top 99.3% and 98.1%, partition 98.6% and 96.85% | sign-off `coverage` |
+| Mutants 85% | partition 27 of 30 (90.0%); top 26 of 30 (86.7%); control logic 17 of 20 at each level | sign-off `mutants` |
 | Gate-level simulation, random and all-ones starts | 24 of 24 at each level | sign-off `gatesim` |
-| BIST passing on the final netlist | 28 signatures read through the TAP on the final netlists | `make bist-netlist` |
-| Netlist equal to the RTL | both levels' final netlists proved equal (scan held off); the top's proof takes the synthesis stages as hints and ends in 20 s; sign-off's equiv and rtl pass at both levels | `make equiv`, sign-off `equiv`, `rtl` |
-| Scan shift through every chain | all 20 chains shift on the final netlists | `make scan-shift` |
-| No control output unknown after reset | passes on the final netlists from an unknown start; the RTL's four-state run keeps every control output known but loses 4 of 26 records (listed, `xcheck-rtl`) | `make xcheck-netlist`, `make xcheck` |
+| BIST passing on the final netlist | 28 signatures read through the TAP on the final netlists, fail bit 0 | `make bist-netlist` |
+| Netlist equal to the RTL | both levels' final netlists proved equal (scan held off); sign-off's equiv and rtl pass at both levels | `make equiv`, sign-off `equiv`, `rtl` |
+| No control output unknown after reset | the RTL and the final netlists from an unknown start give the 26 records of case small as the model does | `make xcheck`, `make xcheck-netlist` |
+| No decision on a memory word that the event has not written | 24 of 24 runs of the RTL in two states from random registers and macro words | `make bench-random` |
+| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; timed from its views, the top's worst slack of each path group agrees with the sign-off within 2 ps but for the scan outputs' setup in func (+0.109 against +0.195 ns), and single endpoints through the partitions' pins differ by up to 0.127 ns; LEF and GDS pins agree | `make handoff`, `make handoff-trial` |
 
 ## Status
 
-Closed: the specification, the review table (R1 to R15), the reference
-model, the RTL (frozen), the self-checking testbench, constraints of both
-modes, synthesis, floorplan, power grid, scan, placement, clock trees,
-routing, repairs on the extracted routes, fill and GDS of both levels at
-full size, a full sign-off run of each level with a complete report in both modes,
-flat timing, the flat drop run of the die, and both levels' equivalence
-proofs in CI.
+Signed off (SIGNOFF PASS): the partition `rrf_partition` and the top
+`rrf_core`.
 
-Open, each in `signoff/pending` with its figure and cause: the top's
-mutant score, the top strip's utilization, the builder's cycle budget on
-evenly spread events (review R14), the RTL's four-state run (4 of 26
-records never leave, cause not found), and one Metal1 rail in the top's north
-rows at 77.7% of its current limit at 1.25 times the power (the own check
-`make power-targets` fails on it). Whether that rail figure is a real rail
-current or the solver's mesh under the via stacks is not settled, and a
-change to the grid needs a new top layout. The top's sign-off analysis
-counts each partition with its own run's power (204 mW in all); before
-that was set, the top's drop had been read without them (0.121%).
+Open, each in `signoff/pending` with its figure and cause:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Builder budget | 2 of 166 events within 4,096 pairs miss 1,024 candidate cycles (1,241 and 1,281) | groups whose anchors lie in two sectors test each streamed hit in fewer than four columns (review R16 to R18) |
+| Strip utilization | 50.8% against 62% | the strip at 62% does not route beside the slot SRAMs (run `top-strip`) |
+| Aspect ratio | 4.07 to 1 against about 4.5 to 1 | follows from the 275 um strip and the partitions' frozen outline |
+
+`make signoff` therefore ends with a failure, from `make build-budget` alone.
 
 ## Using the repository
 
@@ -88,15 +88,19 @@ run if you like; otherwise it is created.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, build-budget check (a listed miss), sign-off of lock, design, bench, coverage and mutants at both levels, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the four-state run, each own check with its self-test (53 minutes in a clean clone with an empty HOME on this machine, at commit `8db3837`) |
+| `make ci` | the test command: model check, build-budget check (a listed miss), the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants at both levels runs beside the flow on its own cores. A clean-clone run with an empty HOME took 27 minutes at commit `7c40784`, beside the sign-off of run `release-1.0` on the same 15 cores |
 | `make` | rebuilds every result from the committed files, to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (1 hour 42 minutes in run `release-1.0` on 15 cores; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make bench` | the testbench in Verilator, every run |
+| `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
+| `make xcheck` | the testbench on the RTL in the simulator's four-state mode, case small |
+| `make bench-random` | every bench run in two states from random registers and macro words, seeds 1 and 2 |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make place`, `make route`, `make gds` | the flow of both levels by stage |
-| `make checks` | flat timing, power targets, the flat drop run, layout figures and the four-state run (`doc/checks.rst`) |
+| `make checks` | flat timing, power targets, the flat drop run, the power reports (drop maps, worst segment of each layer and via class, tap currents), layout figures and the four-state run (`doc/checks.rst`) |
 | `make route-check`, `make check-floorplan` | the CI gates on the routed and placed levels |
 | `make equiv`, `make scan-shift`, `make bist-netlist` | equivalence, scan shift and BIST on the final netlists |
+| `make handoff` | the views for chip integration from both levels' final layouts into `build/handoff/`, each checked against its layout, with a manifest of sizes, checksums and commit (`doc/integration.rst`). `make handoff-trial` times them against the sign-off and compares each LEF with its GDS |
 
 ## Documents
 
@@ -105,5 +109,8 @@ run if you like; otherwise it is created.
 - `doc/interface.rst`: ports, register map, configuration commit, TAP, resets.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/checks.rst`: the project's own checks of the routed levels.
+- `doc/integration.rst`: the integration guide for the chip team, with the
+  outline, pins, supply taps, clocks, resets, test access and the hand-off
+  views.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `model/README.rst`: the reference model.
