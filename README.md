@@ -16,11 +16,11 @@ The floorplan is drawn from the top's final DEF by `flow/floorplan_picture.py`
 cell of the strip takes the colour of the unit whose registers it serves, and
 the grey boxes inside the partitions are their six SRAMs.
 
-This is **release 1.0** (tag `v1.0`). Both levels are **signed off**: the
-partition `rrf_partition` and the top `rrf_core` each give SIGNOFF PASS. The
-own check `make build-budget` fails on two listed events, and the outline
-misses the strip's utilization and aspect ratio. Each open item stands in
-`signoff/pending` with its figure and cause.
+This is **release 1.0** (tag `v1.0`). The partition `rrf_partition` and
+the top `rrf_core` each give **SIGNOFF PASS**. Three of the specification's
+targets are not met and stay listed in `signoff/pending` with their figures
+and causes: the builder's cycle budget on two events (`make build-budget`
+fails on them), the strip's utilization and the die's aspect ratio.
 
 ## Targets and results
 
