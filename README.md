@@ -88,7 +88,7 @@ run if you like; otherwise it is created.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, build-budget check (a listed miss), the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants at both levels runs beside the flow on its own cores. A clean-clone run with an empty HOME took 27 minutes at commit `7c40784`, beside the sign-off of run `release-1.0` on the same 15 cores |
+| `make ci` | the test command: model check, build-budget check (a listed miss), the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants at both levels runs beside the flow on its own cores. A clean-clone run with an empty HOME took 25 minutes at commit `7c38f3b` on 15 cores, and 27 minutes at `7c40784` beside the sign-off of run `release-1.0` |
 | `make` | rebuilds every result from the committed files, to GDS |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (1 hour 42 minutes in run `release-1.0` on 15 cores; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make bench` | the testbench in Verilator, every run |
