@@ -38,3 +38,10 @@ build-budget-selftest:
 	fi
 	@tail -n 2 $(BUDGET_DIR)/short.log
 	@echo "build-budget-selftest: PASS"
+
+# Range cycles of the builder's schedule against the best split into consecutive groups and a
+# floor for any grouping, on the case events that miss and on seeded uniform events
+.PHONY: builder-bound
+
+builder-bound:
+	$(PYTHON) $(MODEL_DIR)/builder_bound.py --cases $(CASES) --random 200 --seed 1
