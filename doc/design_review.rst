@@ -191,11 +191,16 @@ from the requirements and the changed plan alone. Four faults were shown.
      - Open. Sector-aligned groups mend the one-hit-short events but need a
        median of 1,201 cycles on random ones and break the bound on group
        tails. A cap derived from the measured need (about 1,260 at 4
-       columns) exceeds the event bound unless ``GEN_MAX`` falls to 3. The
-       budget stands as the specification's and the miss is listed.
+       columns) exceeds the event bound unless ``GEN_MAX`` falls to 3. No
+       split into consecutive groups meets the budget either: the best one
+       needs 1,068 cycles for the seeded event and more than 1,024 for 112
+       of 194 uniform events (run ``builder-bound``). The fix is a second
+       candidate a cycle, read from a copy of the sorted hits in the unused
+       upper halves of banks 2 and 3, and it is not built. The budget
+       stands as the specification's and the miss is listed.
      - ``make build-budget``, case ``uneven`` (this event and the worst of a
        seeded search, 4,094 pairs and 1,281 cycles), listed in
-       ``signoff/pending``.
+       ``signoff/pending``; ``make builder-bound``.
    * - R17
      - Range B streams one contiguous span: a group with one hit in sector 0
        and three in sector 15 streams all of row 2 (sectors 17, 19 and 21

@@ -298,8 +298,13 @@ reach the cap well below 4,096 pairs: four hits in every sector but three
 in sector 0 (3,729 pairs) need 1,241 range cycles, and most events of 256
 randomly placed hits need more than 1,024. The budget of the requirements
 is therefore met only for events whose groups each lie in one sector
-(review R16). The counter ``ANCHORS_DROP`` shows how often real data
-reaches the cap.
+(review R16). Regrouping does not mend this: even the best split of the
+sorted hits into groups of up to ``COLUMNS`` consecutive anchors needs
+more than 1,024 range cycles for most such events, since a hit with *k*
+earlier neighbours outside its group is streamed ``ceil(k / COLUMNS)``
+times. Meeting the budget for every event within 4,096 pairs takes a
+second candidate a cycle. The counter ``ANCHORS_DROP`` shows how often
+real data reaches the cap.
 
 Segment cap: at most 256 segments are accepted, at most four entries a hit.
 Passes beyond either limit are dropped and counted, and the event is
