@@ -71,17 +71,25 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 -include tools/sim.mk
 XCHECK_ARGS ?=
 
+# The test start runs in four states too, since it holds scan_en through BIST in test mode
+XCHECK_RUNS ?= xcheck teststart
+
 xcheck:
 	@mkdir -p $(BENCH_DIR)
 	@if [ -z "$(SIM_FOUR_STATE)" ]; then echo "xcheck: SIM_FOUR_STATE is not set (tools/sim.mk)"; exit 1; fi
-	@echo "xcheck: four-state run, control outputs must be known after the minimum reset"
-	@$(SIM_FOUR_STATE) $(BENCH_DEFINES) --top $(BENCH_TOP) $(BENCH_SOURCES) \
-	  +test=xcheck $(BENCH_CASE_ARG) $(XCHECK_ARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/xcheck.log 2>&1; \
-	code=$$?; \
-	last=$$(grep -v '^- ' $(BENCH_DIR)/xcheck.log | tail -n 1); \
-	grep -e 'unknown control' -e 'Error' $(BENCH_DIR)/xcheck.log | head -n 5; \
-	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "xcheck: pass"; \
-	else echo "xcheck: FAIL (exit $$code, $(BENCH_DIR)/xcheck.log)"; exit 1; fi
+	@echo "xcheck: four-state runs ($(XCHECK_RUNS)), control outputs must be known after the minimum reset"
+	@failed=0; \
+	for run in $(XCHECK_RUNS); do \
+	  log=$(BENCH_DIR)/xcheck$$([ $$run = xcheck ] || echo _$$run).log; \
+	  $(SIM_FOUR_STATE) $(BENCH_DEFINES) --top $(BENCH_TOP) $(BENCH_SOURCES) \
+	    +test=$$run $(BENCH_CASE_ARG) $(XCHECK_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  grep -e 'unknown control' -e 'Error' $$log | head -n 5; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "xcheck: $$run pass"; \
+	  else echo "xcheck: $$run FAIL (exit $$code, $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # The run must fail on case small with one of its expected records altered
 XCHECK_SELFTEST_DIR ?= $(BENCH_DIR)/selftest
