@@ -205,14 +205,16 @@ handoff-selftest: $(HANDOFF)/rrf_partition/rrf_partition_shift.sdc $(HANDOFF)/rr
 	@test ! -e $(HANDOFF_BAD)/MANIFEST.txt || { echo "FAIL: a manifest was written"; exit 1; }
 	@echo "PASS: the check refused the missing netlist and the empty SPEF, as it must"
 
-# Trial of the views as the chip team takes them: the top timed in sta from its hand-off files
+# Trial of the views as the chip team takes them: each level timed in sta from its hand-off files
 # against its sign-off run, and each LEF's pins and outline against its GDS in KLayout
-HANDOFF_JOBS ?= 3
+HANDOFF_JOBS ?= 6
 HANDOFF_PINS = python3 checks/handoff_pins.py
 .PHONY: handoff-trial handoff-trial-selftest
 
 handoff-trial: handoff
-	python3 checks/handoff_timing.py --handoff $(HANDOFF) --signoff $(CHECK_TOP_SIGNOFF) --work $(HANDOFF)/trial \
+	python3 checks/handoff_timing.py --handoff $(HANDOFF) --top rrf_partition --block none \
+		--signoff $(CHECK_PART_SIGNOFF) --work $(HANDOFF)/trial/rrf_partition --jobs $(HANDOFF_JOBS)
+	python3 checks/handoff_timing.py --handoff $(HANDOFF) --signoff $(CHECK_TOP_SIGNOFF) --work $(HANDOFF)/trial/rrf_core \
 		--jobs $(HANDOFF_JOBS)
 	$(HANDOFF_PINS) $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF)/$(level)/$(level).lef=$(HANDOFF)/$(level)/$(level).gds)
 

@@ -16,8 +16,13 @@ def libraries(corner, mode, handoff, block):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     found = [os.path.join(platform, "lib", f"sg13g2_stdcell_{SIGNOFF_CORNERS[corner]}.lib")]
     found += [os.path.join(kit, "sg13g2_sram", "lib", f"{sram}_{MACRO_CORNERS[corner]}.lib") for sram in SRAMS]
-    found.append(os.path.join(handoff, block, f"{block}_{'' if mode == 'func' else 'shift_'}{corner}.lib"))
+    if block:
+        found.append(os.path.join(handoff, block, f"{block}_{'' if mode == 'func' else 'shift_'}{corner}.lib"))
     return found
+
+
+# Setup at the slow corner, hold at the fast one, both at the typical one
+SIDES = {"slow": ("max",), "typ": ("max", "min"), "fast": ("min",)}
 
 
 def session(top, block, handoff, work, mode, corner):
@@ -88,17 +93,18 @@ def worst(paths, side, group):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Time the top's hand-off views and compare with its sign-off run")
+    parser = argparse.ArgumentParser(description="Time a level's hand-off views and compare with its sign-off run")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--top", default="rrf_core")
-    parser.add_argument("--block", default="rrf_partition")
-    parser.add_argument("--signoff", required=True, help="the top's sign-off run folder")
+    parser.add_argument("--block", default="rrf_partition", help="the hardened block inside, or none")
+    parser.add_argument("--signoff", required=True, help="the level's sign-off run folder")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
+    block = "" if arguments.block == "none" else arguments.block
 
-    runs = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
+    runs = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "typ", "fast")]
     signoff = {}
     for mode, corner in runs:
         path = os.path.join(arguments.signoff, "timing", mode, SIGNOFF_CORNERS[corner], "sta.tsv")
@@ -110,7 +116,7 @@ def main():
     print(f"trial: {len(runs)} sessions of sta on {arguments.handoff}/{arguments.top}, {arguments.jobs} at a time")
     trial = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(session, arguments.top, arguments.block, arguments.handoff, arguments.work, *run): run
+        futures = {pool.submit(session, arguments.top, block, arguments.handoff, arguments.work, *run): run
                    for run in runs}
         for future in concurrent.futures.as_completed(futures):
             try:
@@ -122,15 +128,15 @@ def main():
 
     lines = ["mode   corner  check  group      hand-off    sign-off  difference  endpoint (hand-off's worst)"]
     for mode, corner in runs:
-        side = "max" if corner == "slow" else "min"
-        for group in ("all", "inputs", "outputs", "internal"):
-            mine, endpoint = worst(trial[(mode, corner)], side, group)
-            theirs, _ = worst(signoff[(mode, corner)], side, group)
-            if mine is None or theirs is None:
-                lines.append(f"{mode:6} {corner:7} {'setup' if side == 'max' else 'hold':6} {group:9}  no paths")
-                continue
-            lines.append(f"{mode:6} {corner:7} {'setup' if side == 'max' else 'hold':6} {group:9} {mine:+9.3f} "
-                         f"{theirs:+11.3f} {mine - theirs:+11.3f}  {endpoint}")
+        for side in SIDES[corner]:
+            for group in ("all", "inputs", "outputs", "internal"):
+                mine, endpoint = worst(trial[(mode, corner)], side, group)
+                theirs, _ = worst(signoff[(mode, corner)], side, group)
+                if mine is None or theirs is None:
+                    lines.append(f"{mode:6} {corner:7} {'setup' if side == 'max' else 'hold':6} {group:9}  no paths")
+                    continue
+                lines.append(f"{mode:6} {corner:7} {'setup' if side == 'max' else 'hold':6} {group:9} {mine:+9.3f} "
+                             f"{theirs:+11.3f} {mine - theirs:+11.3f}  {endpoint}")
     lines.append("")
     lines.append("mode   corner  side  endpoints  only one side  largest difference at one endpoint")
     for mode, corner in runs:
