@@ -213,9 +213,9 @@ view against its layout and ends with ``build/handoff/MANIFEST.txt``, which
 names every file with its size and SHA-256, the commit and whether the tree
 was clean, and the layout and sign-off run each level came from. It fails
 when a view is missing or empty, or when the abstract lacks a pin of the
-layout. It takes about two minutes. ``make handoff-trial`` then times the
-block from its views in ``sta`` against its sign-off run and compares the
-pins of each LEF with its GDS.
+layout. It takes about two minutes. ``make handoff-trial`` then times each
+level from its views in ``sta`` against its sign-off run, at the slow,
+typical and fast corners, and compares the pins of each LEF with its GDS.
 
 =================================  =========  ===================================================
 File (``rrf_core``)                Size       Contents
@@ -237,11 +237,15 @@ File (``rrf_core``)                Size       Contents
 The partition's folder holds the same set for ``rrf_partition``. To time
 the block flat, read ``rrf_core.v`` with the kit's cell and SRAM Liberty
 and the partition's Liberty of the same corner and mode, then the top's
-SPEF and SDC. That reproduced the sign-off's worst setup and hold to 2 ps
-in both modes (run ``handoff-trial``). The outputs that come from the
-partitions' scan chains time up to 0.16 ns worse than at sign-off, because
-the partition's hand-off view is written from its final layout with the
-slow corner's parasitics. They still meet their budget (+0.501 ns worst).
+SPEF and SDC. The partition timed alone from its own files gives the
+sign-off's figures to 2 ps at every endpoint, and the top gives them to
+3 ps at the typical corner (run ``handoff-levels``). At the slow and fast
+corners, paths through the partitions' pins time up to 0.13 ns worse than
+at sign-off, because the partition's hand-off view is written from its
+final layout with each corner's parasitics, where the top's sign-off read
+the layout flow's view with nominal ones. The scan outputs in ``func`` are
+the worst of them (+0.109 ns against +0.195 ns) and still meet their
+budget, and the worst hold is +0.074 ns in ``shift``.
 
 The timing models stand for the whole block at one corner and mode, with
 ``clk`` and ``tck`` as clocks. They leave out the exceptions that name a

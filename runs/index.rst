@@ -221,3 +221,5 @@ Records
    2026-12-23-power-reports
    2026-12-23-closure
    2026-12-24-release
+   2026-12-24-builder-bound
+   2026-12-24-handoff-levels

@@ -28,7 +28,10 @@ Every figure below comes from run `release-1.0` of 2026-12-24: `make` and
 `make signoff SIGNOFF_RECORD=--record` in a clean checkout of commit
 `7c40784` with an empty `build/` and an empty HOME, at 12 threads, recorded
 in `runs/signoff.csv` and `runs/2026-12-24-release.rst`. The commits after
-`7c40784` change only documents, run records and pictures. Slack is the
+`7c40784` change no RTL, constraint, layout script or sign-off
+configuration: they add the builder bound, a second four-state run and the
+partition's and typical corner's hand-off trial, with documents and run
+records. Slack is the
 sign-off command's, with its own extraction and 5% OCV.
 
 | Target (specification) | Result | Source |
@@ -59,9 +62,9 @@ sign-off command's, with its own extraction and 5% OCV.
 | Gate-level simulation, random and all-ones starts | 24 of 24 at each level | sign-off `gatesim` |
 | BIST passing on the final netlist | 28 signatures read through the TAP on the final netlists, fail bit 0 | `make bist-netlist` |
 | Netlist equal to the RTL | both levels' final netlists proved equal (scan held off); sign-off's equiv and rtl pass at both levels | `make equiv`, sign-off `equiv`, `rtl` |
-| No control output unknown after reset | the RTL and the final netlists from an unknown start give the 26 records of case small as the model does | `make xcheck`, `make xcheck-netlist` |
+| No control output unknown after reset | the RTL and the final netlists from an unknown start give the 26 records of case small as the model does; the RTL's test start (BIST with scan shifting in test mode) passes in four states too | `make xcheck`, `make xcheck-netlist` |
 | No decision on a memory word that the event has not written | 24 of 24 runs of the RTL in two states from random registers and macro words | `make bench-random` |
-| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; timed from its views, the top's worst slack of each path group agrees with the sign-off within 2 ps but for the scan outputs' setup in func (+0.109 against +0.195 ns), and single endpoints through the partitions' pins differ by up to 0.127 ns; LEF and GDS pins agree | `make handoff`, `make handoff-trial` |
+| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; timed from its views, the top's worst slack of each path group agrees with the sign-off within 2 ps but for the scan outputs' setup in func (+0.109 against +0.195 ns), and single endpoints through the partitions' pins differ by up to 0.127 ns; LEF and GDS pins agree; the partition timed alone from its files agrees with its sign-off within 2 ps at every endpoint and corner, and the top within 3 ps at the typical corner (run `handoff-levels`) | `make handoff`, `make handoff-trial` |
 
 ## Status
 
@@ -72,7 +75,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Builder budget | 2 of 166 events within 4,096 pairs miss 1,024 candidate cycles (1,241 and 1,281) | groups whose anchors lie in two sectors test each streamed hit in fewer than four columns (review R16 to R18) |
+| Builder budget | 2 of 166 events within 4,096 pairs miss 1,024 candidate cycles (1,241 and 1,281); even the best split into consecutive groups needs 1,068 on the second and more than 1,024 on 112 of 194 uniform events (run `builder-bound`) | a hit streamed past four columns meets fewer than four of its neighbours unless groups line up with sectors; the fix is a second candidate a cycle, not built (review R16 to R18) |
 | Strip utilization | 50.8% against 62% | the strip at 62% does not route beside the slot SRAMs (run `top-strip`) |
 | Aspect ratio | 4.07 to 1 against about 4.5 to 1 | follows from the 275 um strip and the partitions' frozen outline |
 
@@ -93,9 +96,10 @@ run if you like; otherwise it is created.
 | `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (1 hour 42 minutes in run `release-1.0` on 15 cores; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make bench` | the testbench in Verilator, every run |
 | `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
-| `make xcheck` | the testbench on the RTL in the simulator's four-state mode, case small |
+| `make xcheck` | the testbench on the RTL in the simulator's four-state mode, case small, and the test start |
 | `make bench-random` | every bench run in two states from random registers and macro words, seeds 1 and 2 |
 | `make vectors` | regenerates `tests/cases/` from the model |
+| `make builder-bound` | the builder's range cycles against the best split into consecutive groups and a floor for any grouping, on the missing case events and 200 uniform events (figures only) |
 | `make synth`, `make place`, `make route`, `make gds` | the flow of both levels by stage |
 | `make checks` | flat timing, power targets, the flat drop run, the power reports (drop maps, worst segment of each layer and via class, tap currents), layout figures and the four-state run (`doc/checks.rst`) |
 | `make route-check`, `make check-floorplan` | the CI gates on the routed and placed levels |
