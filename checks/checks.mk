@@ -40,9 +40,9 @@ CHECK_TOP_SPEF_fast  ?= $(call check_spef,$(CHECK_TOP_DIR),$(CHECK_TOP_SIGNOFF),
 .PHONY: flat-timing flat-timing-selftest power-targets power-targets-selftest flat-drop flat-drop-selftest layout-figures \
   layout-figures-selftest xcheck-netlist xcheck-netlist-selftest checks checks-selftest power-reports power-reports-selftest
 
-checks: flat-timing power-targets flat-drop power-reports layout-figures xcheck-netlist
+checks: flat-timing power-targets flat-drop power-reports layout-figures xcheck-netlist antenna-strict
 checks-selftest: flat-timing-selftest power-targets-selftest flat-drop-selftest power-reports-selftest \
-  layout-figures-selftest xcheck-netlist-selftest
+  layout-figures-selftest xcheck-netlist-selftest antenna-strict-selftest
 
 # Netlists of both levels from their DEFs, without fill
 CHECK_NETLISTS := $(CHECKS_DIR)/netlist/rrf_core.v $(CHECKS_DIR)/netlist/rrf_partition.v
@@ -232,3 +232,47 @@ xcheck-netlist-selftest: $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
 	if ! grep -q 'ERROR record 5 is 0050c06401900e90' $(CHECKS_DIR)/selftest/xcheck_record.log; then \
 	  echo "FAIL: the run failed without finding the altered record"; exit 1; fi; \
 	echo "PASS: the four-state run rejected the altered record, as it must"
+
+# The kit's antenna deck, made stricter: a diode counts on a net only where the metals up to the
+# one being judged reach it, so nets across a partition's edge are judged as drawn. The deck
+# is rewritten from the kit's copy at run time.
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 3
+ANTENNA_DIR     := $(CHECKS_DIR)/antenna
+ANTENNA_PART_GDS ?= build/flow/rrf_partition/rrf_partition.gds
+ANTENNA_TOP_GDS  ?= build/flow/rrf_core/rrf_core.gds
+PYTHON_KLAYOUT  ?= $(or $(PYTHON_EXE),python3)
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@grep -q '"d" => diode, var =>' $@ || { echo "antenna: the deck's ratio step was not found"; rm -f $@; exit 1; }
+
+# $(call antenna_run,gds,top cell,name): a shell line that leaves the run's status in code
+antenna_run = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd threads=$(ANTENNA_THREADS) \
+    -rd report=$(ANTENNA_DIR)/$(3).lyrdb > $(ANTENNA_DIR)/$(3).log 2>&1; run=$$?; \
+  python3 checks/antenna_report.py $(ANTENNA_DIR)/$(3).lyrdb --log $(ANTENNA_DIR)/$(3).log > $(ANTENNA_DIR)/$(3).rpt; \
+  code=$$?; [ $$run -eq 0 ] || { echo "antenna: klayout exit $$run" >> $(ANTENNA_DIR)/$(3).rpt; code=1; }
+
+.PHONY: antenna-strict antenna-strict-selftest
+
+antenna-strict: $(ANTENNA_DIR)/strict.drc $(ANTENNA_PART_GDS) $(ANTENNA_TOP_GDS)
+	@echo "antenna-strict: the strict deck on both levels' GDS, $(ANTENNA_THREADS) threads"
+	@failed=0; \
+	for level in rrf_partition rrf_core; do \
+	  gds=$$([ $$level = rrf_core ] && echo $(ANTENNA_TOP_GDS) || echo $(ANTENNA_PART_GDS)); \
+	  $(call antenna_run,$$gds,$$level,$$level); \
+	  cat $(ANTENNA_DIR)/$$level.rpt; [ $$code -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The deck must find the nets of the top whose diodes beside the partitions are taken away
+antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc $(ANTENNA_TOP_GDS)
+	$(PYTHON_KLAYOUT) checks/antenna_strip.py $(ANTENNA_TOP_GDS) rrf_core sg13g2_antennanp $(ANTENNA_DIR)/rrf_core_bare.gds
+	@echo "antenna-strict-selftest: expecting antenna items on the top without its diodes"
+	@$(call antenna_run,$(ANTENNA_DIR)/rrf_core_bare.gds,rrf_core,rrf_core_bare); \
+	cat $(ANTENNA_DIR)/rrf_core_bare.rpt; \
+	if [ $$code -eq 0 ]; then echo "FAIL: the strict deck passed the top without its diodes"; exit 1; fi; \
+	grep -q '^antenna: Ant\.' $(ANTENNA_DIR)/rrf_core_bare.rpt || { echo "FAIL: the run failed for another reason"; exit 1; }; \
+	echo "PASS: the strict deck found the nets without diodes, as it must"

@@ -27,7 +27,9 @@ Target                         What it does                                     
                                levels and the flat die, after the flat drop run
 ``make layout-figures``        utilization, channels, clock latency and skew       ``layout_figures.rpt``         2 min
 ``make xcheck-netlist``        four-state run of the netlists with case small      ``xcheck.rpt``                 < 1 min
-``make checks``                all six
+``make antenna-strict``        the kit's antenna deck, made stricter, on the GDS   ``antenna/LEVEL.rpt``          20 min
+                               of both levels
+``make checks``                all seven
 ``make checks-selftest``       each check on a bad input, which it must fail
 =============================  ==================================================  =============================  ========
 
@@ -285,6 +287,21 @@ on a time-out. The run takes about 5 s on the final netlists.
 does not replace. It runs case ``small`` with the same checks, and every
 counter against the model's.
 
+Strict antenna run
+------------------
+
+The router checks the top's nets against the partition's abstract, which
+carries no antenna figures, and the kit's antenna deck counts a diode on a
+net even where only a metal above the one being judged joins them. A net
+from a partition's input out to a top driver can therefore break the rule
+in the GDS while both pass. The flow puts a diode beside each partition
+input and each gate that a partition drives. ``make antenna-strict``
+rewrites the kit's deck so that a diode counts only where the metals up to
+the one being judged reach it, runs it on the GDS of both levels at
+``ANTENNA_THREADS`` threads (3) and fails on any item, on a report that
+cannot be read and on a log that does not reach the deck's last rule.
+Its self-test removes the diodes from the top cell of the top's GDS.
+
 Self-tests
 ----------
 
@@ -306,6 +323,8 @@ Target                         Bad input                                        
                                that drives ``hit_ready`` left undriven
 ``xcheck-netlist-selftest``    case ``small`` with the fifth record's ``r2``    record 5 unlike the model's
                                one higher
+``antenna-strict-selftest``    the top's GDS without the 687 diodes of its top  antenna items on the top
+                               cell
 =============================  ===============================================  ==================================
 
 Limits
