@@ -223,3 +223,4 @@ Records
    2026-12-24-release
    2026-12-24-builder-bound
    2026-12-24-handoff-levels
+   2026-12-24-antenna-strict

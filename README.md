@@ -29,7 +29,7 @@ Every figure below comes from run `release-1.0` of 2026-12-24: `make` and
 `7c40784` with an empty `build/` and an empty HOME, at 12 threads, recorded
 in `runs/signoff.csv` and `runs/2026-12-24-release.rst`. The commits after
 `7c40784` change no RTL, constraint, layout script or sign-off
-configuration: they add the builder bound, a second four-state run and the
+configuration: they add the builder bound, a second four-state run, the strict antenna run and the
 partition's and typical corner's hand-off trial, with documents and run
 records. Slack is the
 sign-off command's, with its own extraction and 5% OCV.
@@ -55,6 +55,7 @@ sign-off command's, with its own extraction and 5% OCV.
 | Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.342%, VSS 0.480%; top VDD 0.383%, VSS 0.351% with the partitions' 163 mW counted; at 1.25 times the levels' own runs add to 1.079%, and the flat run of the die with its four partitions gives VDD 0.883%, VSS 0.833% (255.5 mW) | sign-off `ir`, `make power-targets`, `make flat-drop` |
 | Electromigration under 70% of the LEF limit at 1.25 times power | worst segment: partition 27.9% (VSS Metal1 rail), top 33.6% (VDD Metal1 rail at 2745.2, 1300.3 um, beside the middle VDD tap), every other layer and via class at most 21.0% at either level; the solver's figure on the rail beside a tap was 77.7% before the grid's bridges and is 8.5% by hand (run `em-rail`) | `make power-targets`, `make power-reports` |
 | Power at the peak workload (typical corner) | partition 40.72 mW, top 204.4 mW with its four partitions | sign-off `power` |
+| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 104 on the top with its 687 diodes removed (run `antenna-strict`) | `make antenna-strict` |
 | DRC, LVS | clean at both levels (862 rules; top DRC 83 minutes), LVS 11 of 11 at each level | sign-off `drc`, `lvs` |
 | 20 scan chains balanced within 10% | 1,055 to 1,153 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
 | Line and branch coverage 90% | top 99.3% and 98.1%, partition 98.6% and 96.85% | sign-off `coverage` |
@@ -101,7 +102,7 @@ run if you like; otherwise it is created.
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make builder-bound` | the builder's range cycles against the best split into consecutive groups and a floor for any grouping, on the missing case events and 200 uniform events (figures only) |
 | `make synth`, `make place`, `make route`, `make gds` | the flow of both levels by stage |
-| `make checks` | flat timing, power targets, the flat drop run, the power reports (drop maps, worst segment of each layer and via class, tap currents), layout figures and the four-state run (`doc/checks.rst`) |
+| `make checks` | flat timing, power targets, the flat drop run, the power reports (drop maps, worst segment of each layer and via class, tap currents), layout figures, the four-state run and the strict antenna run (`doc/checks.rst`) |
 | `make route-check`, `make check-floorplan` | the CI gates on the routed and placed levels |
 | `make equiv`, `make scan-shift`, `make bist-netlist` | equivalence, scan shift and BIST on the final netlists |
 | `make handoff` | the views for chip integration from both levels' final layouts into `build/handoff/`, each checked against its layout, with a manifest of sizes, checksums and commit (`doc/integration.rst`). `make handoff-trial` times them against the sign-off and compares each LEF with its GDS |
