@@ -249,9 +249,10 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 	@grep -q '"d" => diode, var =>' $@ || { echo "antenna: the deck's ratio step was not found"; rm -f $@; exit 1; }
 
-# $(call antenna_run,gds,top cell,name): a shell line that leaves the run's status in code
+# $(call antenna_run,gds,top cell,name): a shell line that leaves the run's status in code.
+# The deck takes a relative report path from the layout's folder, so the path is absolute.
 antenna_run = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd threads=$(ANTENNA_THREADS) \
-    -rd report=$(ANTENNA_DIR)/$(3).lyrdb > $(ANTENNA_DIR)/$(3).log 2>&1; run=$$?; \
+    -rd report=$(abspath $(ANTENNA_DIR))/$(3).lyrdb > $(ANTENNA_DIR)/$(3).log 2>&1; run=$$?; \
   python3 checks/antenna_report.py $(ANTENNA_DIR)/$(3).lyrdb --log $(ANTENNA_DIR)/$(3).log > $(ANTENNA_DIR)/$(3).rpt; \
   code=$$?; [ $$run -eq 0 ] || { echo "antenna: klayout exit $$run" >> $(ANTENNA_DIR)/$(3).rpt; code=1; }
 
