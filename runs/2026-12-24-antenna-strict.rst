@@ -39,4 +39,5 @@ were not listed one by one:
 So the diodes are needed and sufficient for the strict rule on this
 layout. Both targets now run among the scripts beside the partition's
 sign-off in ``make signoff``; run ``release-1.0`` itself did not include
-them.
+them. In run ``signoff-4`` they first failed on a relative report path,
+and passed on that run's layouts once the path was made absolute.

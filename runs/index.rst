@@ -198,6 +198,15 @@ the die. The records below give the paths, causes and fixes.
      - 0
      - 0
      - 7.050
+   * - signoff-4
+     - both
+     - full sign-off at ``f0b79f3``, SIGNOFF PASS at both levels, layouts as in release-1.0
+     - +0.074 / +0.158
+     - 0
+     - +0.091 / +0.076
+     - 0
+     - 0
+     - 1.342 / 7.050
 
 Records
 -------
@@ -224,3 +233,4 @@ Records
    2026-12-24-builder-bound
    2026-12-24-handoff-levels
    2026-12-24-antenna-strict
+   2026-12-24-signoff-4

@@ -31,7 +31,9 @@ in `runs/signoff.csv` and `runs/2026-12-24-release.rst`. The commits after
 `7c40784` change no RTL, constraint, layout script or sign-off
 configuration: they add the builder bound, a second four-state run, the strict antenna run and the
 partition's and typical corner's hand-off trial, with documents and run
-records. Slack is the
+records. Run `signoff-4`, the same two commands at commit `f0b79f3`, built
+the same layouts (`runs/signoff.csv` unchanged) and gave SIGNOFF PASS at
+both levels again (`runs/2026-12-24-signoff-4.rst`). Slack is the
 sign-off command's, with its own extraction and 5% OCV.
 
 | Target (specification) | Result | Source |
@@ -55,7 +57,7 @@ sign-off command's, with its own extraction and 5% OCV.
 | Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.342%, VSS 0.480%; top VDD 0.383%, VSS 0.351% with the partitions' 163 mW counted; at 1.25 times the levels' own runs add to 1.079%, and the flat run of the die with its four partitions gives VDD 0.883%, VSS 0.833% (255.5 mW) | sign-off `ir`, `make power-targets`, `make flat-drop` |
 | Electromigration under 70% of the LEF limit at 1.25 times power | worst segment: partition 27.9% (VSS Metal1 rail), top 33.6% (VDD Metal1 rail at 2745.2, 1300.3 um, beside the middle VDD tap), every other layer and via class at most 21.0% at either level; the solver's figure on the rail beside a tap was 77.7% before the grid's bridges and is 8.5% by hand (run `em-rail`) | `make power-targets`, `make power-reports` |
 | Power at the peak workload (typical corner) | partition 40.72 mW, top 204.4 mW with its four partitions | sign-off `power` |
-| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 104 on the top with its 687 diodes removed (run `antenna-strict`) | `make antenna-strict` |
+| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 104 on the top with its 687 diodes removed (runs `antenna-strict` and `signoff-4`) | `make antenna-strict` |
 | DRC, LVS | clean at both levels (862 rules; top DRC 83 minutes), LVS 11 of 11 at each level | sign-off `drc`, `lvs` |
 | 20 scan chains balanced within 10% | 1,055 to 1,153 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
 | Line and branch coverage 90% | top 99.3% and 98.1%, partition 98.6% and 96.85% | sign-off `coverage` |
@@ -80,7 +82,9 @@ Open, each in `signoff/pending` with its figure and cause:
 | Strip utilization | 50.8% against 62% | the strip at 62% does not route beside the slot SRAMs (run `top-strip`) |
 | Aspect ratio | 4.07 to 1 against about 4.5 to 1 | follows from the 275 um strip and the partitions' frozen outline |
 
-`make signoff` therefore ends with a failure, from `make build-budget` alone.
+`make signoff` therefore ends with a failure, from `make build-budget` alone. In run
+`signoff-4` the strict antenna targets failed too, on a report path of their own; with the
+path fixed they pass on that run's layouts, and no whole `make signoff` has run since.
 
 ## Using the repository
 
