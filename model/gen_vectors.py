@@ -298,7 +298,7 @@ def boundary_cap_event(rng, package, config, sector_count):
     for _ in range(2000):
         first = rng.choice(range(0, 8 - sector_count + 1))
         row = rng.choice(range(8))
-        counts = [rng.randint(8, 150 // sector_count) for _ in range(sector_count)]
+        counts = [rng.randint(8, 250 // sector_count) for _ in range(sector_count)]
         hits = []
         for index, count in enumerate(counts):
             hits += noise_clump(8 * row + first + index, count)

@@ -21,6 +21,9 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 # last record of an event can carry capped.
 CAPPED_ON_LAST_RECORD_ONLY = True
 
+# An event's dropped passes saturate at the 12-bit count of the partition.
+PAIRS_DROPPED_MAX = 4095
+
 # A build cut by the pair cap inside a group still drains that group's tail.
 GROUP_TAIL_ON_PAIR_CAP = True
 
@@ -550,6 +553,7 @@ class Group:
     range_a: tuple
     range_b: tuple
     candidates: int = 0
+    streamed: int = 0
     stalls: int = 0
     tested: int = 0
     passes: int = 0
@@ -719,13 +723,16 @@ def _build(result, sector, end, config, package):
         group = Group(g, last - first + 1, range_a, range_b)
         result.groups.append(group)
 
-        # each anchor after the first is a candidate of the columns loaded before it
-        anchors = [(j, False) for j in range(first + 1, last + 1)]
-        streamed = [(j, True) for j in list(range(range_a[0], range_a[1] + 1))
-                    + list(range(range_b[0], range_b[1] + 1))]
+        # Each anchor after the first is a candidate of the columns loaded before it, one
+        # a cycle. Each range is then streamed two consecutive hits a cycle, the last
+        # one alone when the range is odd; no cycle takes hits of both ranges.
+        cycles = [([j], False) for j in range(first + 1, last + 1)]
+        for low, high in (range_a, range_b):
+            cycles += [(list(range(j, min(j + 2, high + 1))), True)
+                       for j in range(low, high + 1, 2)]
 
-        for j, counted in anchors + streamed:
-            # check the pair cap before each streamed candidate
+        for shown, counted in cycles:
+            # check the pair cap before each range cycle
             if counted:
                 if issued >= package.PAIR_CYCLES:
                     result.pair_capped = True
@@ -734,39 +741,43 @@ def _build(result, sector, end, config, package):
                     break
                 issued += 1
                 group.candidates += 1
-            xb, yb, tb = hits[j]
+                group.streamed += len(shown)
             write_cycles = 0
 
-            # test every column, accept in column order
-            for a in range(first, last + 1):
-                if j <= a or not is_forward_neighbour(sector[a], sector[j]):
-                    continue
-                group.tested += 1
-                xa, ya, ta = hits[a]
-                dx, dy = xb - xa, yb - ya
-                distance2 = dx * dx + dy * dy
-                if not (sep_min2 <= distance2 <= sep_max2 and abs(tb - ta) <= config.time_win):
-                    continue
-                group.passes += 1
-                if (degree[a] >= package.SLOTS or degree[j] >= package.SLOTS
-                        or len(result.segments) >= package.MAX_SEGMENTS):
-                    result.pairs_dropped += 1
-                    result.seg_capped = True
-                    continue
-                code = direction(dx, dy)
-                slot_a, slot_b = degree[a], degree[j]
-                same_bank = entry_bank(a, slot_a) == entry_bank(j, slot_b)
-                entries[a].append((j, code))
-                entries[j].append((a, (code + 16) % 32))
-                degree[a] += 1
-                degree[j] += 1
-                result.segments.append(Segment(a, j, code, slot_a, slot_b, g, same_bank))
-                group.accepted += 1
-                write_cycles += 2 if same_bank else 1
+            # test every column, the lower candidate first, accept in column order
+            for j in shown:
+                xb, yb, tb = hits[j]
+                for a in range(first, last + 1):
+                    if j <= a or not is_forward_neighbour(sector[a], sector[j]):
+                        continue
+                    group.tested += 1
+                    xa, ya, ta = hits[a]
+                    dx, dy = xb - xa, yb - ya
+                    distance2 = dx * dx + dy * dy
+                    if not (sep_min2 <= distance2 <= sep_max2 and abs(tb - ta) <= config.time_win):
+                        continue
+                    group.passes += 1
+                    if (degree[a] >= package.SLOTS or degree[j] >= package.SLOTS
+                            or len(result.segments) >= package.MAX_SEGMENTS):
+                        result.pairs_dropped += 1
+                        result.seg_capped = True
+                        continue
+                    code = direction(dx, dy)
+                    slot_a, slot_b = degree[a], degree[j]
+                    same_bank = entry_bank(a, slot_a) == entry_bank(j, slot_b)
+                    entries[a].append((j, code))
+                    entries[j].append((a, (code + 16) % 32))
+                    degree[a] += 1
+                    degree[j] += 1
+                    result.segments.append(Segment(a, j, code, slot_a, slot_b, g, same_bank))
+                    group.accepted += 1
+                    write_cycles += 2 if same_bank else 1
             group.stalls += max(0, write_cycles - 1)
         if group.cut:
             break
 
+    # the partition counts an event's dropped passes in 12 bits, saturating
+    result.pairs_dropped = min(result.pairs_dropped, PAIRS_DROPPED_MAX)
     result.degree = degree
     result.entries = entries
 
@@ -1113,12 +1124,15 @@ def self_test(package):
 
     # Four hits a sector put each group in one sector. A row above the last
     # streams 4 east hits from seven sectors and 12 hits below from six, 8
-    # at either edge (116); the last row streams only east (28).
+    # at either edge (116 hits in 58 range cycles); the last row streams only
+    # east (28 hits in 14).
     if package.COLUMNS == 4:
         even = [(128 * (s % 8) + 9 * k, 128 * (s // 8) + 7 * k, 0)
                 for s in range(64) for k in range(4)]
         result = run_partition(even, False, Config.default(package), unlimited)
-        expect("range candidates, four hits a sector", result.candidates, 7 * 116 + 28)
+        expect("range hits, four hits a sector", sum(group.streamed for group in result.groups),
+               7 * 116 + 28)
+        expect("range cycles, four hits a sector", result.candidates, 7 * 58 + 14)
 
     # check direction codes of the four axes and the diagonals
     expect("east", direction(30, 0), 0)

@@ -25,6 +25,8 @@ module rrf_hit_loader
   output logic                    coord_wen,
   output logic [7:0]              coord_addr,
   output logic [31:0]             coord_din,
+  output logic                    copy_men,
+  output logic [7:0]              copy_addr,
 
   output logic                    owner_clear_valid,
   output logic [7:0]              owner_clear_addr,
@@ -190,6 +192,11 @@ module rrf_hit_loader
   assign coord_wen  = sorting;
   assign coord_addr = selected[7:0];
   assign coord_din  = bank0_dout;
+
+  // copy of the odd sorted hits for the builder's second lane, in the upper
+  // half of banks 1 to 3
+  assign copy_men  = sorting && selected[0];
+  assign copy_addr = {1'b1, selected[7:1]};
 
   // clear the owners of the event's hits
   assign owner_clear_valid = sorting;

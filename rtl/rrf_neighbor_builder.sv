@@ -22,9 +22,14 @@ module rrf_neighbor_builder
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]               bank_men,
+  output logic [3:0]               bank_wen,
   output logic [3:0][7:0]          bank_addr,
   output logic [3:0][31:0]         bank_din,
   output logic [3:0][31:0]         bank_bm,
+  // only banks 1 to 3 hold the copy, and its spare bits are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0][31:0]         bank_dout,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [MAX_HITS-1:0][2:0] deg,
 
@@ -64,11 +69,16 @@ module rrf_neighbor_builder
     TAIL
   } state_t;
 
-  // item on its way from the coordinate macro to the columns
+  // Item on its way from the memories to the columns. A range item shows
+  // hit index in lane 0 and, with pair, hit index + 1 in lane 1; its even
+  // hit comes from the coordinate macro and its odd one from the copy in
+  // copy_bank.
   typedef struct packed {
     logic       valid;
     logic       anchor;
     logic       probe;
+    logic       pair;
+    logic [1:0] copy_bank;
     logic [7:0] index;
     logic [8:0] rel;
   } item_t;
@@ -142,35 +152,34 @@ module rrf_neighbor_builder
   item_t                  read_q;
   item_t                  out_q;
   item_t                  skid_q;
-  logic [27:0]            skid_hit_q;
-  stream_t                stage1_q;
-  stream_t                stage2_q;
-  stream_t                stage3_q;
+  logic [1:0][27:0]       skid_hit_q;
+  stream_t [1:0]          stage1_q;
+  stream_t [1:0]          stage2_q;
+  stream_t [1:0]          stage3_q;
   logic                   freeze_q;
   logic                   stream_clk;
 
   // writer
-  logic [COLUMNS-1:0]      pend_mask_q;
-  logic [COLUMNS-1:0]      pend_same_q;
-  logic [COLUMNS-1:0][1:0] pend_slot_q;
-  logic [7:0]              pend_base_q;
-  logic [1:0]              pend_slot_b_q;
-  logic [1:0]              pend_pass_q;
-  logic                    pend_half_q;
-  logic [7:0]              pend_hit_q;
-  logic [19:0]             pend_xy_q;
+  logic [2*COLUMNS-1:0]      pend_mask_q;
+  logic [2*COLUMNS-1:0]      pend_same_q;
+  logic [2*COLUMNS-1:0][1:0] pend_slot_q;
+  logic [2*COLUMNS-1:0][1:0] pend_slot_b_q;
+  logic [7:0]                pend_base_q;
+  logic                      pend_half_q;
+  logic [1:0][7:0]           pend_hit_q;
+  logic [1:0][19:0]          pend_xy_q;
   select_t                 select_q;
   angle_t                  angle_q;
 
   // degrees
   logic [MAX_HITS-1:0][2:0] deg_q;
   logic [COLUMNS-1:0][2:0]  anchor_deg_q;
-  logic                     deg_write_q;
+  logic [1:0]               deg_write_q;
   logic [GROUP_BITS-1:0]    col_group_q;
   logic [4:0]               col_anchors_q;
   logic                     col_valid_q;
-  logic [7:0]               deg_index_q;
-  logic [2:0]               deg_value_q;
+  logic [1:0][6:0]          deg_index_q;
+  logic [1:0][2:0]          deg_value_q;
 
   logic                    running;
   logic                    advance;
@@ -191,12 +200,22 @@ module rrf_neighbor_builder
   logic                    b_more;
   logic                    have;
   logic [8:0]              cand_addr;
+  logic [8:0]              cand_end;
+  logic                    cand_pair;
+  logic [8:0]              cand_odd;
   logic                    cap_now;
   logic                    cand_read;
+  logic                    coord_read;
+  logic                    copy_read;
+  logic [3:0]              bank_write;
+  logic [1:0]              copy_bank;
   item_t                   issue;
 
   item_t                   head;
-  logic [27:0]             head_hit;
+  logic                    head_odd_first;
+  logic [31:0]             copy_dout;
+  logic [1:0][27:0]        out_hit;
+  logic [1:0][27:0]        head_hit;
   logic                    take;
   logic                    take_skid;
   logic                    take_out;
@@ -208,35 +227,46 @@ module rrf_neighbor_builder
   logic [8:0]              head_remain;
   logic [5:0]              lookup_sector;
   logic [8:0]              lookup;
-  logic [2:0]              head_deg;
+  logic [7:0]              head_even;
+  logic [7:0]              head_odd;
+  logic [2:0]              deg_even;
+  logic [2:0]              deg_odd;
+  logic [1:0][2:0]         head_deg;
 
   logic [COLUMNS-1:0]      anchor_load;
   logic [COLUMNS-1:0]      anchor_valid;
-  logic [COLUMNS-1:0]      col_pass;
+  logic [COLUMNS-1:0][1:0] col_pass;
   logic [COLUMNS-1:0][9:0] anchor_x;
   logic [COLUMNS-1:0][9:0] anchor_y;
 
-  logic [COLUMNS-1:0]      passing;
-  logic [COLUMNS-1:0]      eligible;
-  logic [COLUMNS-1:0][2:0] earlier;
-  logic [2:0]              eligible_total;
-  logic [4:0]              pass_total;
-  logic [2:0]              room_hit;
-  logic [2:0]              room_seg;
-  logic [2:0]              room;
-  logic [COLUMNS-1:0]      accept;
-  logic [2:0]              accepted;
-  logic [COLUMNS-1:0]      same_bank;
-  logic [COLUMNS-1:0]      is_cand;
+  logic [1:0][COLUMNS-1:0]      passing;
+  logic [1:0][COLUMNS-1:0][2:0] anchor_deg_in;
+  logic [1:0][COLUMNS-1:0]      eligible;
+  logic [1:0][COLUMNS-1:0][2:0] earlier;
+  logic [1:0][2:0]              eligible_total;
+  logic [5:0]                   pass_total;
+  logic [1:0][8:0]              seg_room_left;
+  logic [1:0][2:0]              room_hit;
+  logic [1:0][2:0]              room_seg;
+  logic [1:0][2:0]              room;
+  logic [1:0][COLUMNS-1:0]      accept;
+  logic [1:0][2:0]              accepted;
+  logic [3:0]                   accepted_total;
+  logic [1:0][COLUMNS-1:0]      same_bank;
+  logic [1:0][COLUMNS-1:0][1:0] slot_b;
+  logic [5:0]                   new_ops;
+  logic [COLUMNS-1:0]           is_cand;
 
   logic                    op_valid;
-  logic [COLUMNS-1:0]      op_onehot;
+  logic [2*COLUMNS-1:0]    op_onehot;
   logic [4:0]              op_column;
+  logic                    op_lane;
   logic                    op_same;
   logic [1:0]              op_slot_a;
+  logic [1:0]              op_slot_b;
   logic [19:0]             op_xy_a;
   logic                    op_finish;
-  logic [4:0]              pend_ops;
+  logic [5:0]              pend_ops;
 
   logic [10:0]             dx;
   logic [10:0]             dy;
@@ -254,6 +284,7 @@ module rrf_neighbor_builder
 
   logic                    deg_clear;
   logic                    write_back;
+  logic [1:0]              port_lane;
 
   // saturating count of passes, 0 to 4
   function automatic logic [2:0] add_sat4(input logic [2:0] left, input logic [2:0] right);
@@ -284,8 +315,21 @@ module rrf_neighbor_builder
   assign b_more    = in_b_q && cand_q < b_end_q;
   assign have      = a_more || b_first || b_more;
   assign cand_addr = b_first ? b_start : cand_q;
+  assign cand_end  = (b_first || in_b_q) ? b_end_q : a_end_q;
   assign cap_now   = have && issued_q >= 12'(PAIR_CYCLES);
   assign cand_read = state_q == CAND && !freeze_q && have && !cap_now;
+
+  // A range cycle shows two consecutive hits when both lie in the range,
+  // the even one read from the coordinate macro and the odd one from the
+  // copy, so a lone candidate reads one of them.
+  assign cand_pair  = cand_addr + 9'd1 < cand_end;
+  assign cand_odd   = cand_addr[0] ? cand_addr : cand_addr + 9'd1;
+  assign coord_read = anchor_read || probe_read || (cand_read && (!cand_addr[0] || cand_pair));
+  assign copy_read  = cand_read && (cand_addr[0] || cand_pair);
+
+  // The copy is read from the first of banks 1 to 3 that the writer leaves
+  // free; a pass writes at most two banks.
+  assign copy_bank = !bank_write[1] ? 2'd1 : (!bank_write[2] ? 2'd2 : 2'd3);
 
   // Read the next group's last anchor early in the tail, so that its range
   // ends are known before that group's anchors are read. A last group has
@@ -293,9 +337,11 @@ module rrf_neighbor_builder
   assign probe_read = state_q == TAIL && count_q == 5'd1 && !freeze_q && !stop_q && next_ranged_q;
 
   always_comb begin
-    issue.valid  = anchor_read || probe_read || cand_read;
-    issue.anchor = anchor_read;
-    issue.probe  = probe_read;
+    issue.valid     = anchor_read || probe_read || cand_read;
+    issue.anchor    = anchor_read;
+    issue.probe     = probe_read;
+    issue.pair      = cand_read && cand_pair;
+    issue.copy_bank = copy_bank;
     if (anchor_read) begin
       issue.index = 8'(base_q + 9'(count_q));
       issue.rel   = 9'(count_q);
@@ -308,8 +354,8 @@ module rrf_neighbor_builder
     end
   end
 
-  assign coord_men  = issue.valid;
-  assign coord_addr = issue.index;
+  assign coord_men  = coord_read;
+  assign coord_addr = (cand_read && cand_addr[0]) ? 8'(cand_addr + 9'd1) : issue.index;
 
   // The tail counts from the first cycle without a read. The next group
   // starts after GROUP_GAP tail cycles unless the pair cap has been reached;
@@ -380,7 +426,7 @@ module rrf_neighbor_builder
         CAND: begin
           if (!freeze_q) begin
             if (cand_read) begin
-              cand_q   <= cand_addr + 9'd1;
+              cand_q   <= cand_addr + (cand_pair ? 9'd2 : 9'd1);
               in_b_q   <= in_b_q | b_first;
               issued_q <= issued_q + 12'd1;
             end else begin
@@ -449,7 +495,7 @@ module rrf_neighbor_builder
   // range A and then of range B from the last anchor's sector, and the start
   // of range B a cycle after the first anchor arrives. A last group needs
   // none: range A runs to the last hit and range B is empty.
-  assign head_sector = {head_hit[19:17], head_hit[9:7]};
+  assign head_sector = {head_hit[0][19:17], head_hit[0][9:7]};
   assign first_head  = take && head.anchor && head.rel == 9'd0 && !last_q;
   assign probe_head  = take && head.probe;
   assign group_head  = take && head.anchor && head.rel == 9'd0;
@@ -523,8 +569,13 @@ module rrf_neighbor_builder
 
   // Reads land two cycles after their request. A read that lands while the
   // stream is frozen pushes the waiting item into the skid register.
+  assign copy_dout      = bank_dout[out_q.copy_bank];
+  assign head_odd_first = !out_q.anchor && !out_q.probe && out_q.index[0];
+  assign out_hit[0]     = head_odd_first ? copy_dout[27:0] : coord_dout[27:0];
+  assign out_hit[1]     = head_odd_first ? coord_dout[27:0] : copy_dout[27:0];
+
   assign head      = skid_q.valid ? skid_q : out_q;
-  assign head_hit  = skid_q.valid ? skid_hit_q : coord_dout[27:0];
+  assign head_hit  = skid_q.valid ? skid_hit_q : out_hit;
   assign take      = head.valid && advance;
   assign take_skid = take && skid_q.valid;
   assign take_out  = take && !skid_q.valid;
@@ -544,15 +595,21 @@ module rrf_neighbor_builder
       end
       if (read_q.valid && out_q.valid && !take_out) begin
         skid_q     <= out_q;
-        skid_hit_q <= coord_dout[27:0];
+        skid_hit_q <= out_hit;
       end else if (take_skid) begin
         skid_q.valid <= 1'b0;
       end
     end
   end
 
-  // degree of the item at the head
-  assign head_deg = deg_q[head.index];
+  // Degrees of the items at the head. A pair holds one even and one odd
+  // hit, so each parity has one read multiplexer.
+  assign head_even = head.index[0] ? head.index + 8'd1 : head.index;
+  assign head_odd  = head.index[0] ? head.index : head.index + 8'd1;
+  assign deg_even  = deg_q[{head_even[7:1], 1'b0}];
+  assign deg_odd   = deg_q[{head_odd[7:1], 1'b1}];
+  assign head_deg[0] = head.index[0] ? deg_odd : deg_even;
+  assign head_deg[1] = head.index[0] ? deg_even : deg_odd;
 
   // comparator columns
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -569,8 +626,8 @@ module rrf_neighbor_builder
       .anchor_valid (anchor_valid[c]),
       .advance      (advance),
       .hit          (head_hit),
-      .hit_test     (head.valid && !head.probe),
-      .hit_rel      (head.rel),
+      .hit_test     ({head.valid && head.pair, head.valid && !head.probe}),
+      .hit_rel      ({head.rel + 9'd1, head.rel}),
       .time_win     (time_win),
       .sep_min_sq   (sep_min_sq_q),
       .sep_max_sq   (sep_max_sq_q),
@@ -594,64 +651,84 @@ module rrf_neighbor_builder
       stage2_q <= '0;
       stage3_q <= '0;
     end else begin
-      stage1_q.valid  <= head.valid && !head.probe;
-      stage1_q.index  <= head.index;
-      stage1_q.rel    <= head.rel;
-      stage1_q.degree <= head_deg;
-      stage1_q.xy     <= head_hit[19:0];
-      stage2_q        <= stage1_q;
-      stage3_q        <= stage2_q;
+      stage1_q[0].valid  <= head.valid && !head.probe;
+      stage1_q[0].index  <= head.index;
+      stage1_q[0].rel    <= head.rel;
+      stage1_q[0].degree <= head_deg[0];
+      stage1_q[0].xy     <= head_hit[0][19:0];
+      stage1_q[1].valid  <= head.valid && head.pair;
+      stage1_q[1].index  <= head.index + 8'd1;
+      stage1_q[1].rel    <= head.rel + 9'd1;
+      stage1_q[1].degree <= head_deg[1];
+      stage1_q[1].xy     <= head_hit[1][19:0];
+      stage2_q           <= stage1_q;
+      stage3_q           <= stage2_q;
     end
   end
 
-  // Accept the passes of a candidate in column order, as many as the
-  // candidate's degree and the segment count allow, skipping full anchors.
-  assign passing  = col_pass & {COLUMNS{stage3_q.valid}};
+  // Accept the passes of lane 0 in column order, as many as the candidate's
+  // degree and the segment count allow, skipping full anchors, then those
+  // of lane 1 against the anchor degrees and segment count that lane 0
+  // leaves. That is the order of one candidate a cycle.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_full
-    assign eligible[c] = passing[c] && !anchor_deg_q[c][2];
-    assign is_cand[c]  = stage3_q.valid && stage3_q.rel == 9'(c);
+    assign passing[0][c] = col_pass[c][0] && stage3_q[0].valid;
+    assign passing[1][c] = col_pass[c][1] && stage3_q[1].valid;
+    assign anchor_deg_in[0][c] = anchor_deg_q[c];
+    assign anchor_deg_in[1][c] = anchor_deg_q[c] + 3'(accept[0][c]);
+    assign is_cand[c]    = stage3_q[0].valid && stage3_q[0].rel == 9'(c);
   end
 
-  always_comb begin
-    logic [COLUMNS-1:0][2:0] level;
-    level = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      level[c] = {2'b00, eligible[c]};
+  assign seg_room_left[0] = seg_left_q;
+  assign seg_room_left[1] = seg_left_q - 9'(accepted[0]);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_eligible
+      assign eligible[lane][c] = passing[lane][c] && !anchor_deg_in[lane][c][2];
     end
-    for (int l = 0; l < PREFIX_LEVELS; l++) begin
-      for (int c = COLUMNS - 1; c >= 0; c--) begin
-        if (c >= (1 << l)) begin
-          level[c] = add_sat4(level[c], level[c - (1 << l)]);
+
+    always_comb begin
+      logic [COLUMNS-1:0][2:0] level;
+      level = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        level[c] = {2'b00, eligible[lane][c]};
+      end
+      for (int l = 0; l < PREFIX_LEVELS; l++) begin
+        for (int c = COLUMNS - 1; c >= 0; c--) begin
+          if (c >= (1 << l)) begin
+            level[c] = add_sat4(level[c], level[c - (1 << l)]);
+          end
         end
       end
+      earlier[lane][0] = 3'd0;
+      for (int c = 1; c < COLUMNS; c++) begin
+        earlier[lane][c] = level[c-1];
+      end
+      eligible_total[lane] = level[COLUMNS-1];
     end
-    earlier[0] = 3'd0;
-    for (int c = 1; c < COLUMNS; c++) begin
-      earlier[c] = level[c-1];
+
+    assign room_hit[lane] = 3'd4 - stage3_q[lane].degree;
+    assign room_seg[lane] = (seg_room_left[lane][8:2] != 7'd0) ? 3'd4 : seg_room_left[lane][2:0];
+    assign room[lane]     = min3(room_hit[lane], room_seg[lane]);
+    assign accepted[lane] = min3(eligible_total[lane], room[lane]);
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_accept
+      // the candidate's slot is its degree plus the passes ahead
+      assign slot_b[lane][c]    = stage3_q[lane].degree[1:0] + earlier[lane][c][1:0];
+      assign accept[lane][c]    = eligible[lane][c] && earlier[lane][c] < room[lane];
+      assign same_bank[lane][c] = accept[lane][c] && stage3_q[lane].rel[0] == 1'(c % 2)
+                               && anchor_deg_in[lane][c][1] == slot_b[lane][c][1];
     end
-    eligible_total = level[COLUMNS-1];
   end
 
   always_comb begin
     pass_total = '0;
+    new_ops    = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      pass_total = pass_total + 5'(passing[c]);
+      pass_total = pass_total + 6'(passing[0][c]) + 6'(passing[1][c]);
+      new_ops    = new_ops + 6'(same_bank[0][c]) + 6'(same_bank[1][c]);
     end
-  end
-
-  assign room_hit = 3'd4 - stage3_q.degree;
-  assign room_seg = (seg_left_q[8:2] != 7'd0) ? 3'd4 : seg_left_q[2:0];
-  assign room     = min3(room_hit, room_seg);
-  assign accepted = min3(eligible_total, room);
-
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_accept
-    logic slot_b_high;
-
-    // bit 1 of the candidate's slot, its degree plus the passes ahead
-    assign slot_b_high  = stage3_q.degree[1] ^ earlier[c][1] ^ (stage3_q.degree[0] & earlier[c][0]);
-    assign accept[c]    = eligible[c] && earlier[c] < room;
-    assign same_bank[c] = accept[c] && stage3_q.rel[0] == 1'(c % 2)
-                       && anchor_deg_q[c][1] == slot_b_high;
+    accepted_total = 4'(accepted[0]) + 4'(accepted[1]);
+    new_ops        = new_ops + 6'(accepted_total);
   end
 
   // degrees of the group's anchors
@@ -661,11 +738,11 @@ module rrf_neighbor_builder
     end else begin
       for (int c = 0; c < COLUMNS; c++) begin
         if (anchor_load[c]) begin
-          anchor_deg_q[c] <= head_deg;
-        end else if (advance && accept[c]) begin
-          anchor_deg_q[c] <= anchor_deg_q[c] + 3'd1;
+          anchor_deg_q[c] <= head_deg[0];
+        end else if (advance && (accept[0][c] || accept[1][c])) begin
+          anchor_deg_q[c] <= anchor_deg_q[c] + 3'(accept[0][c]) + 3'(accept[1][c]);
         end else if (advance && is_cand[c]) begin
-          anchor_deg_q[c] <= anchor_deg_q[c] + accepted;
+          anchor_deg_q[c] <= anchor_deg_q[c] + accepted[0];
         end
       end
     end
@@ -684,9 +761,9 @@ module rrf_neighbor_builder
       pairs_dropped_q <= '0;
       seg_capped_q    <= 1'b0;
     end else begin
-      rejected_q <= advance ? pass_total - 5'(accepted) : 5'd0;
+      rejected_q <= advance ? 5'(pass_total - 6'(accepted_total)) : 5'd0;
       if (advance) begin
-        seg_left_q <= seg_left_q - 9'(accepted);
+        seg_left_q <= seg_left_q - 9'(accepted_total);
       end
       if (rejected_q != 5'd0) begin
         seg_capped_q    <= 1'b1;
@@ -696,8 +773,9 @@ module rrf_neighbor_builder
     end
   end
 
-  // The writer takes one candidate's passes a cycle each, two when both
-  // entries share a bank, and freezes the stream for the extra cycles.
+  // The writer takes the passes of both lanes, lane 0 first, one a cycle
+  // and two when both entries share a bank, and freezes the stream for the
+  // extra cycles.
   assign op_valid  = pend_mask_q != '0;
   assign op_onehot = pend_mask_q & (~pend_mask_q + 1'b1);
   assign op_same   = (op_onehot & pend_same_q) != '0;
@@ -705,23 +783,27 @@ module rrf_neighbor_builder
 
   always_comb begin
     op_column = '0;
+    op_lane   = 1'b0;
     op_slot_a = '0;
+    op_slot_b = '0;
     op_xy_a   = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (op_onehot[c]) begin
-        op_column = op_column | 5'(c);
-        op_slot_a = op_slot_a | pend_slot_q[c];
-        op_xy_a   = op_xy_a | {anchor_y[c], anchor_x[c]};
+    for (int k = 0; k < 2 * COLUMNS; k++) begin
+      if (op_onehot[k]) begin
+        op_column = op_column | 5'(k % COLUMNS);
+        op_lane   = op_lane | (k >= COLUMNS);
+        op_slot_a = op_slot_a | pend_slot_q[k];
+        op_slot_b = op_slot_b | pend_slot_b_q[k];
+        op_xy_a   = op_xy_a | {anchor_y[k % COLUMNS], anchor_x[k % COLUMNS]};
       end
     end
   end
 
   always_comb begin
     pend_ops = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      pend_ops = pend_ops + 5'(pend_mask_q[c]) + 5'(pend_mask_q[c] & pend_same_q[c]);
+    for (int k = 0; k < 2 * COLUMNS; k++) begin
+      pend_ops = pend_ops + 6'(pend_mask_q[k]) + 6'(pend_mask_q[k] & pend_same_q[k]);
     end
-    pend_ops = pend_ops - 5'(pend_half_q);
+    pend_ops = pend_ops - 6'(pend_half_q);
   end
 
   always_ff @(posedge clk) begin
@@ -732,29 +814,28 @@ module rrf_neighbor_builder
       pend_slot_q   <= '0;
       pend_slot_b_q <= '0;
       pend_base_q   <= '0;
-      pend_pass_q   <= '0;
       pend_half_q   <= 1'b0;
       pend_hit_q    <= '0;
       pend_xy_q     <= '0;
     end else if (freeze_q) begin
-      freeze_q    <= pend_ops > 5'd2;
+      freeze_q    <= pend_ops > 6'd2;
       pend_half_q <= op_same && !pend_half_q;
       if (op_finish) begin
         pend_mask_q <= pend_mask_q & ~op_onehot;
-        pend_pass_q <= pend_pass_q + 2'd1;
       end
     end else begin
-      freeze_q      <= advance && (accepted > 3'd1 || same_bank != '0);
-      pend_mask_q   <= advance ? accept : '0;
-      pend_same_q   <= same_bank;
-      pend_pass_q   <= '0;
+      freeze_q      <= advance && new_ops > 6'd1;
+      pend_mask_q   <= advance ? {accept[1], accept[0]} : '0;
+      pend_same_q   <= {same_bank[1], same_bank[0]};
       pend_half_q   <= 1'b0;
-      pend_slot_b_q <= stage3_q.degree[1:0];
-      pend_base_q   <= stage3_q.index - stage3_q.rel[7:0];
-      pend_hit_q    <= stage3_q.index;
-      pend_xy_q     <= stage3_q.xy;
+      pend_base_q   <= stage3_q[0].index - stage3_q[0].rel[7:0];
+      pend_hit_q    <= {stage3_q[1].index, stage3_q[0].index};
+      pend_xy_q     <= {stage3_q[1].xy, stage3_q[0].xy};
       for (int c = 0; c < COLUMNS; c++) begin
-        pend_slot_q[c] <= anchor_deg_q[c][1:0];
+        pend_slot_q[c]             <= anchor_deg_in[0][c][1:0];
+        pend_slot_q[COLUMNS + c]   <= anchor_deg_in[1][c][1:0];
+        pend_slot_b_q[c]           <= slot_b[0][c];
+        pend_slot_b_q[COLUMNS + c] <= slot_b[1][c];
       end
     end
   end
@@ -767,11 +848,11 @@ module rrf_neighbor_builder
       select_q.write_a <= op_valid && (!op_same || !pend_half_q);
       select_q.write_b <= op_valid && (!op_same || pend_half_q);
       select_q.hit_a   <= pend_base_q + 8'(op_column);
-      select_q.hit_b   <= pend_hit_q;
+      select_q.hit_b   <= pend_hit_q[op_lane];
       select_q.slot_a  <= op_slot_a;
-      select_q.slot_b  <= pend_slot_b_q + pend_pass_q;
+      select_q.slot_b  <= op_slot_b;
       select_q.xy_a    <= op_xy_a;
-      select_q.xy_b    <= pend_xy_q;
+      select_q.xy_b    <= pend_xy_q[op_lane];
     end
   end
 
@@ -822,17 +903,25 @@ module rrf_neighbor_builder
   assign bank_a  = {angle_q.hit_a[0], angle_q.slot_a[1]};
   assign bank_b  = {angle_q.hit_b[0], angle_q.slot_b[1]};
 
-  // Both entries of a pass go out together unless they share a bank.
+  // Both entries of a pass go out together unless they share a bank. The
+  // copy read takes a bank that neither entry writes.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      bank_write[k] = (angle_q.write_a && bank_a == 2'(k)) || (angle_q.write_b && bank_b == 2'(k));
+      bank_wen[k]   = bank_write[k];
       if (angle_q.write_a && bank_a == 2'(k)) begin
         bank_men[k]  = 1'b1;
         bank_addr[k] = {1'b0, angle_q.hit_a[7:1]};
         bank_din[k]  = {entry_a, entry_a};
         bank_bm[k]   = angle_q.slot_a[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
-      end else begin
-        bank_men[k]  = angle_q.write_b && bank_b == 2'(k);
+      end else if (bank_write[k]) begin
+        bank_men[k]  = 1'b1;
         bank_addr[k] = {1'b0, angle_q.hit_b[7:1]};
+        bank_din[k]  = {entry_b, entry_b};
+        bank_bm[k]   = angle_q.slot_b[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      end else begin
+        bank_men[k]  = copy_read && copy_bank == 2'(k);
+        bank_addr[k] = {1'b1, cand_odd[7:1]};
         bank_din[k]  = {entry_b, entry_b};
         bank_bm[k]   = angle_q.slot_b[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
       end
@@ -858,15 +947,23 @@ module rrf_neighbor_builder
     end
   end
 
+  // New degrees go back through one port for even hits and one for odd
+  // hits, since the two lanes of a pair differ in parity. An empty lane
+  // accepts nothing.
+  assign port_lane[0] = stage3_q[0].index[0];
+  assign port_lane[1] = !stage3_q[0].index[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      deg_write_q <= 1'b0;
+      deg_write_q <= '0;
       deg_index_q <= '0;
       deg_value_q <= '0;
     end else begin
-      deg_write_q <= advance && accepted != 3'd0;
-      deg_index_q <= stage3_q.index;
-      deg_value_q <= stage3_q.degree + accepted;
+      for (int parity = 0; parity < 2; parity++) begin
+        deg_write_q[parity] <= advance && accepted[port_lane[parity]] != 3'd0;
+        deg_index_q[parity] <= stage3_q[port_lane[parity]].index[7:1];
+        deg_value_q[parity] <= stage3_q[port_lane[parity]].degree + accepted[port_lane[parity]];
+      end
     end
   end
 
@@ -887,7 +984,7 @@ module rrf_neighbor_builder
       logic [2:0] deg_one_q;
 
       assign back_here = group_here && col_anchors_q > 5'(e);
-      assign hit_here  = deg_write_q && deg_index_q == 8'(FIRST + e);
+      assign hit_here  = deg_write_q[(FIRST + e) % 2] && deg_index_q[(FIRST + e) % 2] == 7'((FIRST + e) / 2);
 
       rrf_clock_gate u_gate (
         .clk         (clk),
@@ -902,7 +999,7 @@ module rrf_neighbor_builder
         end else if (back_here) begin
           deg_one_q <= anchor_deg_q[e];
         end else begin
-          deg_one_q <= deg_value_q;
+          deg_one_q <= deg_value_q[(FIRST + e) % 2];
         end
       end
 

@@ -107,6 +107,8 @@ module rrf_partition
   logic                    ld_coord_wen;
   logic [7:0]              ld_coord_addr;
   logic [31:0]             ld_coord_din;
+  logic                    ld_copy_men;
+  logic [7:0]              ld_copy_addr;
   logic                    owner_clear_valid;
   logic [7:0]              owner_clear_addr;
   logic [8:0]              n_hits;
@@ -122,6 +124,7 @@ module rrf_partition
   logic                     nb_coord_men;
   logic [7:0]               nb_coord_addr;
   logic [3:0]               nb_bank_men;
+  logic [3:0]               nb_bank_wen;
   logic [3:0][7:0]          nb_bank_addr;
   logic [3:0][31:0]         nb_bank_din;
   logic [3:0][31:0]         nb_bank_bm;
@@ -326,6 +329,8 @@ module rrf_partition
     .coord_wen         (ld_coord_wen),
     .coord_addr        (ld_coord_addr),
     .coord_din         (ld_coord_din),
+    .copy_men          (ld_copy_men),
+    .copy_addr         (ld_copy_addr),
     .owner_clear_valid (owner_clear_valid),
     .owner_clear_addr  (owner_clear_addr),
     .done              (loader_done),
@@ -349,9 +354,11 @@ module rrf_partition
     .coord_addr      (nb_coord_addr),
     .coord_dout      (coord_dout),
     .bank_men        (nb_bank_men),
+    .bank_wen        (nb_bank_wen),
     .bank_addr       (nb_bank_addr),
     .bank_din        (nb_bank_din),
     .bank_bm         (nb_bank_bm),
+    .bank_dout       (bank_dout),
     .deg             (deg),
     .done            (builder_done),
     .anchors_dropped (anchors_dropped),
@@ -450,7 +457,7 @@ module rrf_partition
       case (phase_q)
         BUILD: begin
           bank_men[k]  = nb_bank_men[k];
-          bank_wen[k]  = 1'b1;
+          bank_wen[k]  = nb_bank_wen[k];
           bank_addr[k] = nb_bank_addr[k];
           bank_din[k]  = nb_bank_din[k];
           bank_bm[k]   = nb_bank_bm[k];
@@ -463,17 +470,19 @@ module rrf_partition
           bank_bm[k]   = '1;
         end
         default: begin
-          bank_men[k]  = 1'b0;
-          bank_wen[k]  = 1'b0;
-          bank_addr[k] = ld_bank0_addr;
-          bank_din[k]  = ld_bank0_din;
+          bank_men[k]  = ld_copy_men;
+          bank_wen[k]  = ld_copy_men;
+          bank_addr[k] = ld_copy_addr;
+          bank_din[k]  = ld_coord_din;
           bank_bm[k]   = '1;
         end
       endcase
     end
     if (phase_q != BUILD && phase_q != GENERATE) begin
-      bank_men[0] = ld_bank0_men;
-      bank_wen[0] = ld_bank0_wen;
+      bank_men[0]  = ld_bank0_men;
+      bank_wen[0]  = ld_bank0_wen;
+      bank_addr[0] = ld_bank0_addr;
+      bank_din[0]  = ld_bank0_din;
     end
   end
 
