@@ -64,6 +64,9 @@ if {[info exists keep_repeaters_to]} {
     puts "repeater nets held during setup repair: [llength $held_nets]"
     set_dont_touch $held_nets
 }
+if {[info exists held_input_nets]} {
+    set_dont_touch [get_nets $held_input_nets]
+}
 repair_timing -setup -setup_margin $setup_margin
 if {[llength $held_nets]} {
     unset_dont_touch $held_nets

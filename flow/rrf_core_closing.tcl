@@ -14,6 +14,10 @@ set hold_margin 0.1
 # out, it drove the partitions' scan outputs over 4 mm with two inverters (slew 2.7 ns).
 set keep_repeaters_to {scan_out[*]}
 
+# The TAP reset keeps the buffer between its pin and the logic. Setup repair at the tree moved
+# the two falling-edge TDO flops onto the pin's own net, which the sign-off's port check fails.
+set held_input_nets {trst_n}
+
 # Repair on the routes with slew (55%) and load (20%) in hand: the extracted loads of the strip's
 # long buses and scan wires read up to a fifth above the router's estimate. The flow's extraction
 # gives a 2.4 mm scan wire along the strip a third of the sign-off's resistance, so its slew read
@@ -22,8 +26,11 @@ set repair_margins {55 20}
 
 # Repair again on the extracted routes, with hold in hand at the fast corner in func and shift.
 # The flow times func alone before, where the scan inputs' paths are blocked.
+# The setup margin covers the sign-off's 5% OCV and 12% more capacitance on the fitter's longest
+# paths: with 0.3 ns in hand, a 5.8 ns path from the solver's running flag to the divider met by
+# 0.24 ns here and missed by 0.07 ns at sign-off.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.3
+set eco_setup_margin 0.45
 
 # Global routing: capacity kept back on Metal2 for pin access, and diodes sized to 30% under
 # the antenna limits. The strip has Metal3 and Metal5 alone for its buses along the die, so
