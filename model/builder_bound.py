@@ -85,8 +85,9 @@ def uniform_sectors(rng, hits):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(
-        description="Range cycles of the builder's schedule against the best split into "
-                    "consecutive groups and a floor for any grouping")
+        description="Range cycles of the builder's schedule, two candidates a cycle, against "
+                    "the best split into consecutive groups and a floor for any grouping, "
+                    "both at one candidate a cycle")
     parser.add_argument("--cases", default=model.CASES_DIR, help="vector folder")
     parser.add_argument("--case", action="append", help="case to read (default: all)")
     parser.add_argument("--random", type=int, default=200,
@@ -103,6 +104,8 @@ def main(argv=None):
     limit = budget.PAIR_BUDGET // columns
     print("builder-bound: %d columns, %d range cycles for events of at most %d neighbour pairs"
           % (columns, limit, budget.PAIR_BUDGET))
+    print("builder-bound: the schedule streams two candidates a cycle; the other groupings "
+          "are figured at one a cycle")
 
     # Every case event within the pair budget, at the package's columns
     names = [] if args.columns else args.case or budget.case_names(args.cases)
@@ -149,11 +152,12 @@ def main(argv=None):
 
     print("builder-bound: %d uniform events of %d hits within %d pairs (seed %d)"
           % (len(rows), package.MAX_HITS, budget.PAIR_BUDGET, args.seed))
-    titles = ("schedule", "best consecutive", "sector packing", "floor, any grouping")
+    titles = ("schedule, two a cycle", "best consecutive, one", "sector packing, one",
+              "floor, one a cycle")
     for column, title in enumerate(titles):
         values = [row[column] for row in rows]
         over = sum(1 for value in values if value > limit)
-        print("builder-bound: %-20s median %5d  max %5d  over %d: %d of %d"
+        print("builder-bound: %-22s median %5d  max %5d  over %d: %d of %d"
               % (title, statistics.median(values), max(values), limit, over, len(values)))
     return 0
 

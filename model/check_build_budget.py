@@ -35,11 +35,11 @@ def run_case(directory, name, package):
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Every event of at most 4,096 neighbour pairs must be built in full "
-                    "within 4,096 / COLUMNS candidate cycles")
+                    "within 4,096 / COLUMNS range cycles")
     parser.add_argument("--cases", default=model.CASES_DIR, help="vector folder")
     parser.add_argument("--case", action="append", help="case to check (default: all)")
     parser.add_argument("--pair-cycles", type=int,
-                        help="run the model's builder with this candidate limit instead")
+                        help="run the model's builder with this range-cycle limit instead")
     args = parser.parse_args(argv)
 
     try:
@@ -48,12 +48,12 @@ def main(argv=None):
         if args.pair_cycles is not None:
             package = copy.copy(package)
             package.PAIR_CYCLES = args.pair_cycles
-            print("build-budget: model builder limited to %d candidate cycles" % args.pair_cycles)
+            print("build-budget: model builder limited to %d range cycles" % args.pair_cycles)
         names = args.case or case_names(args.cases)
         if not names:
             raise model.ModelError("no cases in %s" % args.cases)
 
-        print("build-budget: %d columns, budget %d candidate cycles for events of at most "
+        print("build-budget: %d columns, budget %d range cycles for events of at most "
               "%d neighbour pairs" % (package.COLUMNS, budget, PAIR_BUDGET))
         print("%-10s %5s %5s %6s %6s %6s %6s %8s  %s"
               % ("case", "event", "hits", "pairs", "tested", "cycles", "full", "dropped",
@@ -73,7 +73,7 @@ def main(argv=None):
                         and result.pairs_tested == pairs and result.candidates <= budget)
                 case_misses += not full
 
-                # the candidate cycles of the same build without the cap, which the
+                # the range cycles of the same build without the cap, which the
                 # window settings do not change
                 needed = result.candidates
                 if not full:
@@ -102,7 +102,7 @@ def main(argv=None):
         return 1
     if misses:
         print("build-budget: FAIL %d events within %d pairs are not built in full within "
-              "%d candidate cycles" % (misses, PAIR_BUDGET, budget))
+              "%d range cycles" % (misses, PAIR_BUDGET, budget))
         return 1
     print("build-budget: PASS every event within %d pairs is built in full" % PAIR_BUDGET)
     return 0

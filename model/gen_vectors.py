@@ -768,6 +768,19 @@ def case_uneven(package, seed=0x5EED0A):
     counts = [package.COLUMNS] * 64
     counts[0] -= 1
     add_counted_event(rng, case, package, counts, "one hit short in sector 0")
+
+    # a group over sectors 0 and 15 whose range B spans row 2, where only sectors 22 and 23
+    # could hold its neighbours and sectors 17, 19 and 21 hold 52 hits each
+    counts = [0] * 64
+    counts[0], counts[15] = 1, 3
+    counts[17] = counts[19] = counts[21] = 52
+    add_counted_event(rng, case, package, counts, "range B over a row of others' hits")
+
+    # groups with no range cycle late in the build: 35, 60, 9 and 22 hits in sectors 43,
+    # 55, 56 and 62
+    counts = [0] * 64
+    counts[43], counts[55], counts[56], counts[62] = 35, 60, 9, 22
+    add_counted_event(rng, case, package, counts, "late groups without ranges")
     return case
 
 
@@ -825,7 +838,7 @@ def add_counted_event(rng, case, package, counts, label):
     case.add_event(hits)
     result = model.run_partition(hits, False, case.config, package)
     case.notes.append("event %d, %s: %d hits, %d sectors occupied, %d neighbour pairs, %d range "
-                      "candidates" % (len(case.rings) - 1, label, len(hits),
+                      "cycles" % (len(case.rings) - 1, label, len(hits),
                                       sum(1 for count in counts if count),
                                       sector_pairs(counts), result.candidates))
 

@@ -15,8 +15,8 @@ model-check:
 	$(PYTHON) $(MODEL_DIR)/gen_vectors.py --quiet --check $(CASES)
 
 # Every event within 4,096 neighbour pairs must be built in full within 4,096 / COLUMNS
-# candidate cycles. The self-test needs a pass on the compact ring cases and a miss when
-# the model's builder is given half of the workload's candidate cycles.
+# range cycles. The self-test needs a pass on the compact ring cases and a miss when
+# the model's builder is given half of the workload's range cycles.
 BUDGET_DIR ?= $(MODEL_ROOT)/build/budget
 
 .PHONY: build-budget build-budget-selftest
@@ -30,9 +30,9 @@ build-budget-selftest:
 	@$(PYTHON) $(MODEL_DIR)/check_build_budget.py --cases $(CASES) --case workload --case small \
 		> $(BUDGET_DIR)/compact.log 2>&1 || { cat $(BUDGET_DIR)/compact.log; exit 1; }
 	@tail -n 3 $(BUDGET_DIR)/compact.log
-	@echo "build-budget-selftest: the workload with 192 candidate cycles must fail"
+	@echo "build-budget-selftest: the workload with 96 range cycles must fail"
 	@if $(PYTHON) $(MODEL_DIR)/check_build_budget.py --cases $(CASES) --case workload \
-		--pair-cycles 192 > $(BUDGET_DIR)/short.log 2>&1; then \
+		--pair-cycles 96 > $(BUDGET_DIR)/short.log 2>&1; then \
 		cat $(BUDGET_DIR)/short.log; \
 		echo "build-budget-selftest: FAIL the check passed a builder short of cycles"; exit 1; \
 	fi
