@@ -79,6 +79,7 @@
       "+test=order",
       "+test=backtoback",
       "+test=spread",
+      "+test=uneven",
       "+test=reconfig",
       "+test=ahb",
       "+test=bist",
