@@ -291,18 +291,6 @@ pictures: floorplan-picture $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
 		PICTURE_LEFS=$(VIEWS)/rrf_partition.lef \
 		PICTURE_PNG=doc/images/rrf_core_place.png openroad -exit -no_splash flow/picture.tcl
 
-# The builder's cycle budget is a listed miss: the check runs, and fails CI only when its
-# failure is not on the pending list
-.PHONY: build-budget-listed
-build-budget-listed:
-	@if $(MAKE) --no-print-directory build-budget; then \
-		echo "build-budget: passes"; \
-	elif grep -q '^build-budget ' signoff/pending; then \
-		echo "build-budget: fails, listed in signoff/pending"; \
-	else \
-		echo "build-budget: fails and is not listed in signoff/pending"; exit 1; \
-	fi
-
 # Sign-off of every level from the layouts, then the project's own scripts. The partition's run
 # goes beside the scripts that need no sign-off report; the top's run reads the partition's
 # report, and the power and timing scripts read both. Every step runs; the target fails when
@@ -358,7 +346,7 @@ ci:
 	echo "ci: function sign-off"; cat $(CI_LOG)/signoff-function.log; \
 	exit $$status
 
-ci-layout: model-check build-budget-listed build-budget-selftest xcheck xcheck-selftest bench-random \
+ci-layout: model-check build-budget build-budget-selftest xcheck xcheck-selftest bench-random \
 	bench-random-selftest bench-faults bench-faults-selftest ci-flow route-check \
 	route-check-selftest early check-floorplan check-floorplan-selftest equiv equiv-selftest \
 	scan-shift scan-shift-selftest bist-netlist xcheck-netlist xcheck-netlist-selftest

@@ -147,11 +147,12 @@ the fix; ``+test=NAME`` is a run of the top-level testbench.
        its group, so a group's own pairs cost no range cycle, and range A
        starts after the last anchor. The ranges leave out sectors beyond a
        row edge. The cap counts only range candidates. The even event needs
-       840 range cycles, and the event bound is unchanged. Events whose
+       840 range cycles (420 with the second lane of R16), and the event
+       bound is unchanged. Events whose
        groups straddle sectors can still reach the cap well below 4,096
        pairs (R16).
      - ``make build-budget`` (every event of every case within 4,096 pairs
-       built in full; fails on case ``uneven``, listed); ``+test=spread`` checks the RTL against the model on
+       built in full); ``+test=spread`` checks the RTL against the model on
        the four even events and on 91 hits in one sector, two full rows, a
        checkerboard with empty sectors between and an event of exactly
        4,096 pairs.
@@ -188,37 +189,38 @@ from the requirements and the changed plan alone. Four faults were shown.
        drops 67 anchors. Of 1,932 events of 256 random hits within 4,096
        pairs, 1,924 reach the cap (median 1,125 range cycles).
      - high
-     - Open. Sector-aligned groups mend the one-hit-short events but need a
-       median of 1,201 cycles on random ones and break the bound on group
-       tails. A cap derived from the measured need (about 1,260 at 4
-       columns) exceeds the event bound unless ``GEN_MAX`` falls to 3. No
-       split into consecutive groups meets the budget either: the best one
-       needs 1,068 cycles for the seeded event and more than 1,024 for 112
-       of 194 uniform events (run ``builder-bound``). The fix is a second
-       candidate a cycle, read from a copy of the sorted hits in the unused
-       upper halves of banks 2 and 3, and it is not built. The budget
-       stands as the specification's and the miss is listed.
-     - ``make build-budget``, case ``uneven`` (this event and the worst of a
-       seeded search, 4,094 pairs and 1,281 cycles), listed in
-       ``signoff/pending``; ``make builder-bound``.
+     - Sector-aligned groups mend the one-hit-short events but need a
+       median of 1,201 cycles on random ones, and no split into consecutive
+       groups meets the budget either: the best one needs 1,068 cycles for
+       the seeded event and more than 1,024 for 112 of 194 uniform events.
+       The ranges are therefore streamed two candidates a cycle, the odd
+       hit read from a copy of the sorted hits in the upper halves of banks
+       1 to 3 (R20). The event needs 652 range cycles, the seeded one 671,
+       and the uniform events at most 642.
+     - ``make build-budget`` (case ``uneven``: this event and the worst of a
+       seeded search); ``make builder-bound``; ``+test=spread``,
+       ``+test=uneven`` and ``+test=cycles`` against the model.
    * - R17
      - Range B streams one contiguous span: a group with one hit in sector 0
        and three in sector 15 streams all of row 2 (sectors 17, 19 and 21
        with 52 hits each), where only sectors 22 and 23 hold neighbours, so
        156 candidates are tested by no column and 28 anchors are dropped.
      - medium
-     - Open. Split range B at each row edge that the group spans, from the
-       anchor sectors read in the anchor cycles.
-     - Listed with R16; no case in ``tests/cases`` yet.
+     - No change. With two candidates a cycle the event is built in full in
+       546 range cycles, and such spans are within the bound of R22.
+     - ``make build-budget`` and ``+test=uneven``, case ``uneven`` (this
+       event).
    * - R18
      - The cap is checked before each group, so a group that needs no range
        candidate is dropped once 1,024 range cycles are used (35, 60, 9 and
        22 hits in sectors 43, 55, 56 and 62: two anchors dropped, pair
        (124, 125) untested).
      - low
-     - Open. Check the count only before a range candidate; the worst case
-       is unchanged.
-     - Listed with R16.
+     - No change. With two candidates a cycle this event is built in full
+       in 524 range cycles, and the cap is reached only above 4,096 pairs
+       (R22, R23).
+     - ``make build-budget`` and ``+test=uneven``, case ``uneven`` (this
+       event).
    * - R19
      - Below 4 columns the event bound leaves fewer generations: ``GEN_MAX``
        is 2 at 2 columns and 3 at 3 columns, so the rings found depend on the
@@ -226,3 +228,73 @@ from the requirements and the changed plan alone. Four faults were shown.
      - low
      - None at the chosen 4 columns, where ``GEN_MAX`` is 4.
      - The model's ``Package.worst_cycles``.
+
+The second candidate lane (the fix of R16) was reviewed in the same way,
+from the requirements and the changed plan alone. The reader worked even
+and uneven sectors, full sectors and rows, exactly 4,096 pairs, empty
+sectors, both caps, odd and one-hit ranges, hit 255, both lanes passing
+against one anchor, the copy read beside two bank writes, an empty and a
+one-hit event, and the worst-case table. None of these gave a wrong result
+or a missed budget at 4 columns. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The requirements give segment building 4,096/columns of an event's
+       cycles, but the plan's worst case gives the builder 2,048 cycles at 4
+       columns (1,088 at 16) with its anchor reads, group tails and write
+       stalls. The event's total fits only because the other phases need
+       2,414 of their 3,444.
+     - medium
+     - None in the design. The plan states the split: the range cycles are
+       the 4,096/columns, and the builder's other cycles come out of the
+       3,444. The total bound holds. The deviation from the requirements'
+       wording stays noted in "Cycle budget".
+     - The model's ``Package.worst_cycles``; ``+test=cycles`` against the
+       model.
+   * - R21
+     - The claim that every event within 4,096 pairs is built within the cap
+       fails at other column counts: at 16 columns an event of 256 hits and
+       4,081 pairs needs 308 range cycles against 256 and drops 80 anchors;
+       at 12 and 18 columns similar events miss too.
+     - medium
+     - The plan bounds the claim to 2 to 4 columns, where R22's count proves
+       it, and says that ``PAIR_CYCLES`` must come from that count above.
+       The design is built at 4.
+     - ``make build-budget`` at the package's 4 columns.
+   * - R22
+     - The plan's own bound (1,152 range cycles) was loose and left the
+       budget unproven. Counting the groups that can stream a hit from the
+       two runs of its earlier neighbours gives at most ``k/4 + 2.25``
+       streams, 1,600 range hits and 864 range cycles for 4,096 pairs and
+       256 hits at 4 columns.
+     - low
+     - The plan gives this count under "Neighbor build".
+     - ``make build-budget`` (worst case event 671 cycles);
+       ``make builder-bound`` (at most 642 on 194 uniform events).
+   * - R23
+     - The cap is still checked before each group (R18): 129 hits in one
+       sector use exactly 1,024 range cycles by group 31, so group 32, whose
+       one hit has no pair left, is refused and counted as a dropped anchor.
+     - low
+     - None. With two candidates a cycle the cap is reached only above
+       4,096 pairs (R22), where flagging the event is allowed, and the rule
+       stays as the plan states it. R17 and R18 are closed the same way.
+     - ``+test=caps`` (case ``wide``: pair caps at a group boundary against
+       the model); ``make build-budget``, case ``uneven`` (the events of R17
+       and R18, built in full in 546 and 524 range cycles).
+   * - R24
+     - Text: "halve the range cycles" was not exact (1,241 went to 652), the
+       671-cycle event was not named, the rounding of 4,096/columns and the
+       lane of a range's odd last hit were not stated.
+     - low
+     - The plan says ``ceil(n / 2)`` cycles a range, names the event, gives
+       ``floor(4096 / COLUMNS)`` and puts the last hit in lane 0.
+     - Text only.

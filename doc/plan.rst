@@ -58,21 +58,23 @@ Four columns is the nearest value that keeps the chains balanced. The top
 has about 31,900 cells against its estimate of 28,000, because the fitter's
 multiplier, divider and accumulators take 22,000.
 
-The builder's candidate schedule changed after RTL freeze (review R14).
-Synthesis of the partition at 4 columns (``make synth-rrf_partition``)
-gives these sizes before and after the change. The synthesis estimate of
-the layout meets the clock in both, by 0.03 ns before and 0.01 ns after, on
-the same path from the loader's hit count to the builder's state.
+The builder changed twice after RTL freeze, first its candidate schedule
+(review R14) and then to two candidates a cycle (reviews R16 and R20 to
+R24). Synthesis of the partition at 4 columns (``make
+synth-rrf_partition``) gives these sizes. The synthesis estimate of the layout meets the clock in each, by
+0.03 ns, 0.01 ns and 0.14 ns. The second lane adds a comparator to every
+column, a second degree read and write port and the lane's stream
+registers, 4,643 cells and 57,000 um2 in all.
 
-=====================  ==============  ==============
-Figure                 Commit ba69848  Commit 19235e7
-=====================  ==============  ==============
-cells                  28,680          28,256
-cells without buffers  27,251          26,901
-registers              4,216           4,228
-area                   736,917 um2     735,407 um2
-area without buffers   724,198 um2     723,287 um2
-=====================  ==============  ==============
+=====================  ==============  ==============  ==============
+Figure                 Commit ba69848  Commit 19235e7  Commit 02c6436
+=====================  ==============  ==============  ==============
+cells                  28,680          28,256          32,899
+cells without buffers  27,251          26,901          31,273
+registers              4,216           4,228           4,566
+area                   736,917 um2     735,407 um2     792,319 um2
+area without buffers   724,198 um2     723,287 um2     777,809 um2
+=====================  ==============  ==============  ==============
 
 Clocks, modes and resets
 ------------------------
@@ -182,7 +184,11 @@ an empty event. The loader then forms the sector starts by a running sum
 over the 64 counters, one sector a cycle, and finally reads bank 0 in order
 and writes each hit to the coordinate macro at the next free address of its
 sector. The coordinate macro then holds the hits in sector order, with
-``{4'b0, t, y, x}`` in each word.
+``{4'b0, t, y, x}`` in each word. Each hit whose sorted index *j* is odd is
+also written, in the same cycle, to segment banks 1, 2 and 3 at address
+``128 + j div 2``. This copy feeds the builder's second candidate lane. The
+entries never use the upper half of a bank, and bank 0 is not written,
+because the sort reads it.
 
 While the sort runs, the owner macro is cleared on port B for addresses 0
 to N-1, and the degree counters are cleared.
@@ -202,7 +208,7 @@ read for anchor *k* loads column *k* and is shown in the same cycle as a
 candidate to columns 0 to *k*-1, which already hold the group's earlier
 anchors. Columns not yet loaded in the group do not test it. The pairs
 inside a group are therefore tested while its anchors are read. The
-builder then streams the hits of two ranges past all columns, one a cycle.
+builder then streams the hits of two ranges past all columns, two a cycle.
 These are the range candidates.
 
 With ``s_lo`` and ``s_hi`` the sectors of the group's first and last
@@ -226,7 +232,16 @@ Sector    At a row edge                       Otherwise
 ``b_hi``  ``s_hi + 8`` when ``bx(s_hi) = 7``  ``s_hi + 9``
 ========  ==================================  ==============
 
-Range A is streamed first, then range B, each in ascending order. A column
+Range A is streamed first, then range B, each in ascending order. Each
+range cycle shows two consecutive hits *j* and *j* + 1 of one range, in
+lane 0 and lane 1, and the last hit of a range with an odd count alone, in
+lane 0. No
+cycle takes hits from both ranges. Every column has a comparator for each
+lane. Of the two hits, the even one is read from the coordinate macro and
+the odd one from the copy, in the first of banks 1, 2 and 3 that the
+builder does not write in that cycle. A pass writes at most two banks, so
+one of the three is always free, and the copy's reads never wait. A
+column
 tests candidate *j*, in an anchor cycle or in a range, only when ``j`` is
 greater than its anchor and *j*'s sector is the anchor's own or one of its
 forward neighbours: east ``(bx+1, by)``, south-west ``(bx-1, by+1)``, south
@@ -251,14 +266,17 @@ each passing pair, and the CA lanes test local curvature where two entries
 meet at a hit.
 
 Passing pairs of one candidate are taken in ascending column order, in an
-anchor cycle as in a range. A pass is accepted when the anchor's degree is
+anchor cycle as in a range, and in a range cycle the passes of lane 0
+before those of lane 1. The order of acceptance is therefore that of one
+candidate a cycle, and lane 1 sees the anchor degrees and the segment
+count that lane 0 leaves. A pass is accepted when the anchor's degree is
 below 4, the candidate's degree (including passes accepted earlier for the
 same candidate) is below 4, and fewer than ``MAX_SEGMENTS`` (256) segments
 have been accepted. An accepted pass writes two entries: at *a*, in slot
 ``deg[a]``, with partner *b* and direction ``d = dir(dx, dy)``; and at *b*,
 in slot ``deg[b]``, with partner *a* and direction ``(d + 16) mod 32``. Both
-degrees then rise by one. A rejected pass is counted in the dropped-pairs
-count and costs no cycle.
+degrees then rise by one. A rejected pass is counted in the event's
+dropped-pairs count, which holds at 4,095, and costs no cycle.
 
 Entry layout: the entry of hit *h* in slot *s* is held in bank
 ``2*(h mod 2) + (s div 2)``, at address ``h div 2``, in bits 15:0 for even
@@ -276,35 +294,45 @@ pair ``p >= q >= 0`` is ``f(p, q)``, the number of thresholds
 ``dx >= 0, dy >= 0``; ``16 - alpha`` for ``dx < 0, dy >= 0``; ``16 + alpha``
 for ``dx < 0, dy < 0``; and ``(32 - alpha) mod 32`` for ``dx >= 0, dy < 0``.
 
-Pair cap: the builder streams at most ``PAIR_CYCLES = 4096 / COLUMNS``
-range candidates in the whole event. Anchor cycles are not counted. Before
-each group and before each range candidate it checks the count; when the
+Pair cap: the builder takes at most ``PAIR_CYCLES = floor(4096 /
+COLUMNS)`` range cycles in the whole event. Anchor cycles are not counted. Before
+each group and before each range cycle it checks the count; when the
 count has reached ``PAIR_CYCLES``, the build ends, and the hits from the
 first anchor of the current group onwards (``N - g*COLUMNS``) are counted as
-dropped anchors. The event is flagged. The ranges test at most 4,096 pairs,
-and the anchor cycles at most ``COLUMNS*(COLUMNS-1)/2`` more in each group.
+dropped anchors. The event is flagged. The ranges test at most 8,192 pairs
+in their 1,024 cycles, and the anchor cycles at most
+``COLUMNS*(COLUMNS-1)/2`` more in each group.
 
-An event whose groups each lie in one sector is built within the cap when
-it holds at most 4,096 neighbour pairs, that is pairs in the same or a
-forward-adjacent sector. Every range candidate of such a group is tested
-in all columns, so the event needs ``(P - P_anchor) / COLUMNS`` range
-cycles, with ``P`` its neighbour pairs and ``P_anchor`` those tested in
-anchor cycles. Four hits in each of the 64 sectors give 3,744 pairs and
-840 range cycles, and 91 hits in one sector give 4,095 pairs and 990. A
-group whose anchors lie in different sectors streams one span from the
-first anchor's neighbourhood to the last one's, and a candidate is then
-tested only in the columns whose anchors neighbour it. Such events can
-reach the cap well below 4,096 pairs: four hits in every sector but three
-in sector 0 (3,729 pairs) need 1,241 range cycles, and most events of 256
-randomly placed hits need more than 1,024. The budget of the requirements
-is therefore met only for events whose groups each lie in one sector
-(review R16). Regrouping does not mend this: even the best split of the
-sorted hits into groups of up to ``COLUMNS`` consecutive anchors needs
-more than 1,024 range cycles for most such events, since a hit with *k*
-earlier neighbours outside its group is streamed ``ceil(k / COLUMNS)``
-times. Meeting the budget for every event within 4,096 pairs takes a
-second candidate a cycle. The counter ``ANCHORS_DROP`` shows how often
-real data reaches the cap.
+An event of at most 4,096 neighbour pairs, that is pairs in the same or a
+forward-adjacent sector, must be built in full within the cap. With one
+candidate a cycle it was not: a group whose anchors lie in two sectors
+streams both sectors' neighbourhoods, and each candidate is then tested in
+the few columns whose anchors neighbour it. Four hits in every sector but
+three in sector 0 (3,729 pairs) needed 1,241 range cycles, and most events
+of 256 randomly placed hits needed more than 1,024. No split of the sorted
+hits into groups of consecutive anchors mends this (review R16). With two
+candidates a cycle each range of *n* hits takes ``ceil(n / 2)`` cycles.
+
+This bounds every such event below the cap at 2 to 4 columns. Let *k* be
+the number of earlier neighbours of hit *j*, *m_A* of them in *j*'s own
+sector and the one west of it, and *m_B* in the sectors north-west, north
+and north-east of it. Each of the two sets is a run of consecutive sorted
+hits. Range A streams *j* only for groups whose last anchor lies in the
+first run, at most ``ceil(m_A / C)`` groups for C columns. Range B streams
+*j* only for groups that hold a hit of the second run or span it, at most
+``floor((m_B + C - 2) / C) + 1``. At 4 columns a hit is therefore streamed
+at most ``k / 4 + 2.25`` times. An event of P pairs and N hits streams at
+most ``P / 4 + 2.25 N`` range hits, 1,600 for 4,096 pairs and 256 hits,
+in at most ``1,600 / 2 + 64 = 864`` range cycles, since each of a group's
+two ranges adds at most half a cycle. The same count exceeds the cap from 6
+columns on (704 against 682), so ``PAIR_CYCLES`` would have to be derived
+from it there. ``make build-budget`` runs every event of ``tests/cases``
+within 4,096 pairs through the model: four hits in each of the 64 sectors
+(3,744 pairs) take 420 range cycles, one full sector of 91 hits (4,095
+pairs) 506, the event above 652, and the worst event of a seeded search for
+uneven sectors (case ``uneven``, 4,094 pairs) 671. ``make builder-bound``
+gives at most 642 on 194 uniform events. The counter ``ANCHORS_DROP`` shows
+how often real data reaches the cap.
 
 Segment cap: at most 256 segments are accepted, at most four entries a hit.
 Passes beyond either limit are dropped and counted, and the event is
@@ -411,7 +439,7 @@ Cycle budget
 An event's cycles in a partition are counted from the cycle in which the
 loader takes its first word to the cycle of ``disp_done``, without stall
 cycles of the return channel. With W dispatched words (N, or 1 for an empty
-event), ``a_g``, ``m_g`` and ``s_g`` the anchors, range candidates and stall
+event), ``a_g``, ``m_g`` and ``s_g`` the anchors, range cycles and stall
 cycles of group *g*, and ``L_c`` the hits of chain *c*:
 
 .. code-block:: text
@@ -421,9 +449,9 @@ cycles of group *g*, and ``L_c`` the hits of chain *c*:
      + G * (N + GEN_TAIL)
      + sum_c (1 + 2 * L_c) + EXTRACT_TAIL
 
-A group's stall cycles are ``sum_j max(0, w_j - 1)`` over the candidates of
-its anchor cycles and its ranges, where ``w_j`` adds 1 for each pass
-accepted for candidate *j* whose two entries lie in different banks, and 2
+A group's stall cycles are ``sum_i max(0, w_i - 1)`` over its anchor
+cycles and range cycles, where ``w_i`` adds 1 for each pass accepted in
+cycle *i*, in either lane, whose two entries lie in different banks, and 2
 for one whose entries share a bank. The tails are constants of ``rrf_pkg``,
 which the model reads.
 
@@ -438,7 +466,7 @@ load                                   256         256 words
 sector starts                          64          64 sectors
 sort and build drain                   260         256 hits
 anchors                                256         every hit is an anchor once
-range candidates                       1,024       pair cap, 4,096 / ``COLUMNS``
+range cycles                           1,024       pair cap, 4,096 / ``COLUMNS``
 group tails                            256         64 groups
 write stalls                           512         at most 256 segments, 2 cycles each
 generations                            1,044       G = 4, 261 each
@@ -450,8 +478,18 @@ top turn-round                         16
 The builder's share is 2,048 cycles. Its worst case does not change when a
 group's own pairs are tested in its anchor cycles, because those cycles are
 the anchor reads that every group makes anyway, the cap counts only range
-candidates, and a pass adds at most two write cycles wherever it is found,
-so 256 segments never stall the stream for more than 512 cycles.
+cycles, and a pass adds at most two write cycles wherever it is found,
+so 256 segments never stall the stream for more than 512 cycles. Nor does
+it change with two candidates a cycle, since the cap still counts 1,024
+range cycles and the stall rule counts each pass once.
+
+The requirements give segment building 4,096 / ``COLUMNS`` of an event's
+cycles. Here that is the range cycles, in which every pair outside a group
+is tested. The builder's anchor reads, group tails and write stalls, 1,024
+cycles at 4 columns, come out of the 3,444 that the requirements leave to
+the other phases, which need 2,414 here. The event's bound holds, but the
+split between the phases is not the one that the requirements state
+(review R20).
 
 At 16 columns the same sum is 3,502 against 3,700. Below 4 columns a group
 waits ``4 - COLUMNS`` more cycles after its anchors, because the start of
@@ -694,5 +732,7 @@ CI. From here an RTL change needs a reason from a report, a review or a
 failing test. The outline above was stated at the same time. One review
 finding stayed open at freeze, the builder's cycle budget on evenly spread
 events (review R14). The builder's candidate schedule was changed after
-freeze for it, as described under "Neighbor build", and the partition's
-layout predates that change.
+freeze for it, and then its ranges were streamed two candidates a cycle
+(reviews R16 and R20 to R24), as described under "Neighbor build". Both levels
+were laid out again after the second change, inside the frozen outline
+and with the partition's pins unchanged.
