@@ -48,7 +48,11 @@ puts $report "cell_area_um2 [format %.0f $cell_area] (scan twins, repair growth 
 puts $report "macro_area_um2 [format %.0f $macro_area]"
 if {$level eq "rrf_partition"} {
     set core_width [snap_down [expr {$die_width - 2 * $margin_x}] $site_width]
-    set core_height [snap_up [expr {($cell_area + $macro_area) / $target_utilization / $core_width}] $row_height]
+    if {[info exists die_height]} {
+        set core_height [snap_down [expr {$die_height - 2 * $margin_y}] $row_height]
+    } else {
+        set core_height [snap_up [expr {($cell_area + $macro_area) / $target_utilization / $core_width}] $row_height]
+    }
     set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
     set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 } else {

@@ -8,6 +8,9 @@ set block_views {}
 # The height is (cells at their scan twins' size x repair growth + 305,000 um2 of SRAMs) / 62% / core width;
 # the first real netlist (40,300 cells, 675,000 um2 so) gave 1,217 um of core.
 set die_width 1310.0
+# The outline was frozen at RTL freeze at 1,309.92 by 1,024.38 um. The second candidate lane added
+# 4,643 cells, which at 62% would make the partition 1,103.76 um high, so the height is held.
+set die_height 1024.38
 set core_margin 5.0
 set target_utilization 0.62
 # Repair buffers and resizing added 3% to the cell area of the first placed partition
