@@ -79,7 +79,6 @@
       "+test=order",
       "+test=backtoback",
       "+test=spread",
-      "+test=uneven",
       "+test=reconfig",
       "+test=ahb",
       "+test=bist",

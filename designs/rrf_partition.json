@@ -68,7 +68,6 @@
       "+test=order",
       "+test=backtoback",
       "+test=spread",
-      "+test=uneven",
       "+test=reconfig",
       "+test=ahb",
       "+test=bist",

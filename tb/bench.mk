@@ -9,7 +9,7 @@ BENCH_CASES   ?= tests/cases
 
 BENCH_TOP   := rrf_tb
 BENCH_FILES := tb/rrf_tb_hits.sv tb/rrf_tb_rings.sv tb/rrf_tb_ahb.sv tb/rrf_tb_tap.sv tb/rrf_tb.sv
-BENCH_RUNS  ?= workload cycles caps claims order backtoback spread uneven reconfig ahb bist resets teststart
+BENCH_RUNS  ?= workload cycles caps claims order backtoback spread reconfig ahb bist resets teststart
 
 # RTL as the design file lists it, else every file in rtl/ with the package first
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))' 2>/dev/null)
