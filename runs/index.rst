@@ -207,6 +207,24 @@ the die. The records below give the paths, causes and fixes.
      - 0
      - 0
      - 1.342 / 7.050
+   * - two-lanes
+     - both
+     - slack and electrical sign-off of the layouts with the second candidate lane
+     - +0.036 / -0.066, then +0.144 / +0.169
+     - -0.066 at the top, then 0
+     - +0.090 / +0.077, then +0.092 / +0.079
+     - 0
+     - not run
+     - 1.446 / not recorded, then 1.342 / 7.050
+   * - signoff-5
+     - both
+     - full sign-off at ``32299c8``, SIGNOFF PASS at both levels
+     - +0.144 / +0.169
+     - 0
+     - +0.092 / +0.079
+     - 0
+     - 0
+     - 1.342 / 7.050
 
 Records
 -------
@@ -234,3 +252,5 @@ Records
    2026-12-24-handoff-levels
    2026-12-24-antenna-strict
    2026-12-24-signoff-4
+   2026-12-24-two-lanes
+   2026-12-24-signoff-5
