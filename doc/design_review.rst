@@ -198,8 +198,8 @@ from the requirements and the changed plan alone. Four faults were shown.
        1 to 3 (R20). The event needs 652 range cycles, the seeded one 671,
        and the uniform events at most 642.
      - ``make build-budget`` (case ``uneven``: this event and the worst of a
-       seeded search); ``make builder-bound``; ``+test=spread``,
-       ``+test=uneven`` and ``+test=cycles`` against the model.
+       seeded search); ``make builder-bound``; ``+test=spread`` (cases
+       ``spread`` and ``uneven``) and ``+test=cycles`` against the model.
    * - R17
      - Range B streams one contiguous span: a group with one hit in sector 0
        and three in sector 15 streams all of row 2 (sectors 17, 19 and 21
@@ -208,7 +208,7 @@ from the requirements and the changed plan alone. Four faults were shown.
      - medium
      - No change. With two candidates a cycle the event is built in full in
        546 range cycles, and such spans are within the bound of R22.
-     - ``make build-budget`` and ``+test=uneven``, case ``uneven`` (this
+     - ``make build-budget`` and ``+test=spread``, case ``uneven`` (this
        event).
    * - R18
      - The cap is checked before each group, so a group that needs no range
@@ -219,7 +219,7 @@ from the requirements and the changed plan alone. Four faults were shown.
      - No change. With two candidates a cycle this event is built in full
        in 524 range cycles, and the cap is reached only above 4,096 pairs
        (R22, R23).
-     - ``make build-budget`` and ``+test=uneven``, case ``uneven`` (this
+     - ``make build-budget`` and ``+test=spread``, case ``uneven`` (this
        event).
    * - R19
      - Below 4 columns the event bound leaves fewer generations: ``GEN_MAX``

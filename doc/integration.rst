@@ -6,8 +6,8 @@ in hit events at 155 MHz. It sits as a strip between the hit-collection
 block to its north and the trigger-decision block to its south, takes its
 configuration over AHB-Lite and is tested through an IEEE 1149.1 TAP. The
 ports, registers and protocols are in the interface specification, and each
-figure below names the run that gave it. Release 1.0 is built from the
-layouts of commit ``7c40784`` (run ``release-1.0``), and both levels give
+figure below names the run that gave it. Release 1.1 is built from the
+layouts of commit ``32299c8`` (run ``signoff-5``), and both levels give
 SIGNOFF PASS. The items that stay open are listed at the end.
 
 Outline
@@ -67,19 +67,19 @@ north side lies on the die edge. The centres are at y = 1,305.44 um and:
 ====  =========================================  ===================================================
 Net   Tap centres, x (um)                        Current at 1.25 times (mA), west to east
 ====  =========================================  ===================================================
-VDD   535.97, 1,607.91, 2,679.84, 3,751.78,      44.5, 38.1, 45.7, 38.3, 46.2 (212.9 in all)
+VDD   535.97, 1,607.91, 2,679.84, 3,751.78,      44.9, 38.6, 46.7, 39.0, 47.7 (216.8 in all)
       4,823.71
-VSS   575.97, 1,647.91, 2,719.84, 3,791.78,      42.0, 44.3, 42.9, 42.5, 41.2 (212.9 in all)
+VSS   575.97, 1,647.91, 2,719.84, 3,791.78,      42.4, 44.8, 43.7, 43.3, 42.6 (216.8 in all)
       4,863.71
 ====  =========================================  ===================================================
 
 The currents come from the top's drop analysis with the four partitions'
-power counted, at 1.25 times the peak workload's 204.4 mW (run
-``release-1.0``, ``make power-targets``). Size each trunk for its tap's
+power counted, at 1.25 times the peak workload's 208.1 mW (run
+``signoff-5``, ``make power-targets``). Size each trunk for its tap's
 current and the drop you allow up to the tap.
 
-Inside the block the drop from the taps is 0.883% on VDD and 0.833% on VSS at 1.25 times the
-power (run ``release-1.0``, ``make flat-drop``), against a budget of 2%. The
+Inside the block the drop from the taps is 0.925% on VDD and 0.917% on VSS at 1.25 times the
+power (run ``signoff-5``, ``make flat-drop``), against a budget of 2%. The
 drop in your trunks up to the taps comes on top.
 
 Clocks
@@ -90,20 +90,20 @@ Clocks
 asynchronous to ``clk``. Each has its own tree in the block, from its pin.
 The insertion delay from the pin to the registers, with an ideal edge at
 the pin, is in the timing views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run ``handoff-trial``):
+``max_clock_tree_path``, run ``signoff-5``):
 
 ======  ==================  ==================
 Corner  ``clk`` (ns)        ``tck`` (ns)
 ======  ==================  ==================
-slow    1.051 to 1.749      0.425 to 0.430
-typ     0.722 to 1.144      0.275 to 0.282
-fast    0.534 to 0.809      0.192 to 0.199
+slow    1.196 to 1.963      0.416 to 0.423
+typ     0.817 to 1.309      0.275 to 0.283
+fast    0.598 to 0.967      0.199 to 0.209
 ======  ==================  ==================
 
 The earliest ``clk`` sinks are inside the partitions' SRAMs, which are
 clocked ahead of their registers on purpose. With ``clk`` driven by an
-``sg13g2_buf_4``, the mean arrival at the top's registers is 1.927 ns at
-the slow corner and 0.880 ns at fast (run ``release-1.0``,
+``sg13g2_buf_4``, the mean arrival at the top's registers is 2.083 ns at
+the slow corner and 0.913 ns at fast (run ``signoff-5``,
 ``make layout-figures``). The port budgets count from this mean. Your tree must
 therefore clock the registers that talk to the block's ports (in the
 hit-collection block, the trigger-decision block and the AHB fabric) at
@@ -161,12 +161,12 @@ Scan
 The block has 20 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 3 run through the block's own logic and hold 1,152 or 1,153
 flops each. Chains ``4k`` to ``4k+3`` run through partition *k* and hold
-1,055 or 1,056 flops each. To shift, set the test-mode bit with
+1,141 or 1,142 flops each. To shift, set the test-mode bit with
 ``TEST_MODE``, then hold ``scan_en`` high and shift at up to 25 MHz on
 ``clk`` (40 ns, the period that ``shift`` was signed off at). Out of test
 mode ``scan_en`` has no effect. The memories are disabled while scan
 shifts. Every chain shifted end to end on the final netlists (``make
-scan-shift``, run ``release-1.0``). No test patterns come with this release.
+scan-shift``, run ``signoff-5``). No test patterns come with this release.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -199,7 +199,7 @@ all others                   256 by 32         0x0C49622D
 
 The reference model computes these values from the March sequence and the
 MISR. The final netlists gave all 28 through the TAP, with ``done`` seen
-after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``release-1.0``).
+after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-5``).
 When BIST ends, the block returns to normal operation through its own
 reset. Done, fail and the signatures hold until the next reset or start.
 
@@ -220,15 +220,15 @@ typical and fast corners, and compares the pins of each LEF with its GDS.
 =================================  =========  ===================================================
 File (``rrf_core``)                Size       Contents
 =================================  =========  ===================================================
-``rrf_core.gds``                   93.7 MB    layout with fill, partitions and SRAMs merged in
+``rrf_core.gds``                   99.3 MB    layout with fill, partitions and SRAMs merged in
 ``rrf_core.lef``                   0.1 MB     abstract: outline, pins, supply taps, obstructions
 ``rrf_core_slow.lib`` and          0.6 MB     timing model in ``func``, with the insertion delay
 ``_typ``, ``_fast``                each
 ``rrf_core_shift_slow.lib`` and    0.7 MB     timing model in ``shift``
 ``_typ``, ``_fast``                each
-``rrf_core.v``                     4.8 MB     final netlist without supply pins and fill
-``rrf_core_pg.v``                  9.6 MB     final netlist with supply pins, fill included
-``rrf_core_slow.spef`` and         45.8 MB    parasitics of the top's nets at each corner
+``rrf_core.v``                     4.9 MB     final netlist without supply pins and fill
+``rrf_core_pg.v``                  9.7 MB     final netlist with supply pins, fill included
+``rrf_core_slow.spef`` and         46.6 MB    parasitics of the top's nets at each corner
 ``_typ``, ``_fast``                each
 ``rrf_core_func.sdc``,             6 kB       constraints of each mode, stand-alone
 ``rrf_core_shift.sdc``             each
@@ -238,14 +238,15 @@ The partition's folder holds the same set for ``rrf_partition``. To time
 the block flat, read ``rrf_core.v`` with the kit's cell and SRAM Liberty
 and the partition's Liberty of the same corner and mode, then the top's
 SPEF and SDC. The partition timed alone from its own files gives the
-sign-off's figures to 2 ps at every endpoint, and the top gives them to
-3 ps at the typical corner (run ``handoff-levels``). At the slow and fast
-corners, paths through the partitions' pins time up to 0.13 ns worse than
-at sign-off, because the partition's hand-off view is written from its
-final layout with each corner's parasitics, where the top's sign-off read
-the layout flow's view with nominal ones. The scan outputs in ``func`` are
-the worst of them (+0.109 ns against +0.195 ns) and still meet their
-budget, and the worst hold is +0.074 ns in ``shift``.
+sign-off's figures to 2 ps at every endpoint, and the top gives the worst
+slack of each path group to 6 ps at every corner but one (run
+``signoff-5``, ``make handoff-trial``). Single endpoints through the partitions' pins differ by
+up to 0.153 ns at the slow corner and 0.073 ns at the fast one, because the
+partition's hand-off view is written from its final layout with each
+corner's parasitics, where the top's sign-off read the layout flow's view
+with nominal ones. The scan outputs in ``func`` at the slow corner differ
+most as a group (+0.304 ns against +0.394 ns) and still meet their budget,
+and the worst hold is +0.079 ns.
 
 The timing models stand for the whole block at one corner and mode, with
 ``clk`` and ``tck`` as clocks. They leave out the exceptions that name a
@@ -260,13 +261,12 @@ port budgets count from.
 Open items
 ----------
 
-These stand open at release 1.0, each with its figure in the project's
-pending list (run ``release-1.0``):
+These stand open at release 1.1, each with its figure in the project's
+pending list (run ``signoff-5``):
 
-* An event whose sectors hold hit counts that are not multiples of four
-  can need more than the builder's 1,024 candidate cycles well below 4,096
-  neighbour pairs. Anchors are then dropped, and the event is flagged as
-  capped in its last record and counted in ``ANCHORS_DROP``.
-* The strip's logic uses 50.8% of its area against the planned 62%, and the
+* The strip's logic uses 50.4% of its area against the planned 62%, and the
   die is 4.07 to 1 against about 4.5 to 1, because the strip did not route
   lower.
+* Each partition's cells and SRAMs fill 67.4% of its core against the
+  planned start at 62%, because the builder's second candidate lane was
+  added after the outline was frozen.

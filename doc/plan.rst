@@ -735,4 +735,5 @@ events (review R14). The builder's candidate schedule was changed after
 freeze for it, and then its ranges were streamed two candidates a cycle
 (reviews R16 and R20 to R24), as described under "Neighbor build". Both levels
 were laid out again after the second change, inside the frozen outline
-and with the partition's pins unchanged.
+and with the partition's pins unchanged. The partition's cells and SRAMs
+then fill 67.4% of its core against the start at 62%, which stays listed.

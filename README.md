@@ -16,58 +16,56 @@ The floorplan is drawn from the top's final DEF by `flow/floorplan_picture.py`
 cell of the strip takes the colour of the unit whose registers it serves, and
 the grey boxes inside the partitions are their six SRAMs.
 
-This is **release 1.0** (tag `v1.0`). The partition `rrf_partition` and
-the top `rrf_core` each give **SIGNOFF PASS**. Three of the specification's
-targets are not met and stay listed in `signoff/pending` with their figures
-and causes: the builder's cycle budget on two events (`make build-budget`
-fails on them), the strip's utilization and the die's aspect ratio.
+This is **release 1.1** (tag `v1.1`). The partition `rrf_partition` and
+the top `rrf_core` each give **SIGNOFF PASS**, and every project check
+passes. The neighbour builder now tests two candidates a cycle, which
+builds every event within 4,096 neighbour pairs inside the cycle budget.
+Three of the specification's floorplan targets are not met and stay listed
+in `signoff/pending` with their figures and causes: the strip's
+utilization, the die's aspect ratio and the partition's utilization in its
+frozen outline.
 
 ## Targets and results
 
-Every figure below comes from run `release-1.0` of 2026-12-24: `make` and
+Every figure below comes from run `signoff-5` of 2026-12-24: `make` and
 `make signoff SIGNOFF_RECORD=--record` in a clean checkout of commit
-`7c40784` with an empty `build/` and an empty HOME, at 12 threads, recorded
-in `runs/signoff.csv` and `runs/2026-12-24-release.rst`. The commits after
-`7c40784` change no RTL, constraint, layout script or sign-off
-configuration: they add the builder bound, a second four-state run, the strict antenna run and the
-partition's and typical corner's hand-off trial, with documents and run
-records. Run `signoff-4`, the same two commands at commit `f0b79f3`, built
-the same layouts (`runs/signoff.csv` unchanged) and gave SIGNOFF PASS at
-both levels again (`runs/2026-12-24-signoff-4.rst`). Slack is the
+`32299c8` with an empty `build/` and an empty HOME, at 12 threads, recorded
+in `runs/signoff.csv` and `runs/2026-12-24-signoff-5.rst`. The commits
+after `32299c8` change only documents and run records. Slack is the
 sign-off command's, with its own extraction and 5% OCV.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.074 ns, top +0.158 ns (func, slow); shift +18.442 ns and +4.375 ns | sign-off `slack` (30 and 42 items) |
-| Hold at the fast corner | partition +0.091 ns (func), +0.105 ns (shift); top +0.084 ns (func), +0.076 ns (shift) | sign-off `slack` |
-| Flat timing across the hierarchy | func: setup +0.074 ns (slow), hold +0.085 ns (fast); shift: setup +4.375 ns, hold +0.085 ns; both netlists with the sign-off's parasitics | `make flat-timing` |
+| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.144 ns, top +0.169 ns (func, slow); shift +18.295 ns and +4.367 ns | sign-off `slack` (30 and 42 items) |
+| Hold at the fast corner | partition +0.092 ns (func), +0.098 ns (shift); top +0.079 ns (func and shift) | sign-off `slack` |
+| Flat timing across the hierarchy | func: setup +0.144 ns (slow), hold +0.079 ns (fast); shift: setup +4.367 ns, hold +0.079 ns; both netlists with the sign-off's parasitics | `make flat-timing` |
 | TCK 20 MHz, asynchronous; crossings | every crossing listed and proved (13 of 13 at the top) | sign-off `crossings` |
 | Modes func and shift (25 MHz) | both timed at the slow, typical and fast corners | sign-off `slack`, `corners` |
 | Port budgets (hit 2.6 ns, AHB 3.5 ns, ring 2.9 ns, TAP and scan 40%) | met | sign-off `slack` |
 | Slew, capacitance, fanout | 19 of 19 at each level | sign-off `electrical` |
 | Sustained one event per (3,444 + 4,096/COLUMNS)/4 cycles, 1,117 at 4 columns | 931 cycles an event on the workload (RTL) | bench `+test=workload` |
-| Builder: every event within 4,096 neighbour pairs built in 4,096/COLUMNS cycles | the directed events pass (four hits a sector 840 cycles, one full sector 990, two full rows 1,016, exactly 4,096 pairs 928); 2 of 166 events miss, case `uneven` (listed) | `make build-budget` |
-| Partition cells | 28,250 synthesized, 26,893 placed cells without buffers and ties (planned 52,000 at most) | sign-off `size` |
-| Top cells | 32,001 synthesized, 30,206 without buffers and ties (planned 56,000 at most) | sign-off `size` |
+| Builder: every event within 4,096 neighbour pairs built in 4,096/COLUMNS cycles | 168 of 168 events of the cases built in full: four hits a sector 420 range cycles, one full sector 506, two full rows 517, exactly 4,096 pairs 464, the worst uneven event 671; at most 642 on 194 uniform events; at most 864 for any event by the plan's count | `make build-budget`, `make builder-bound` |
+| Partition cells | 32,893 synthesized, 31,265 without buffers and ties (planned 52,000 at most) | sign-off `size` |
+| Top cells | 31,936 synthesized, 30,322 without buffers and ties (planned 56,000 at most) | sign-off `size` |
 | Outline fixed at RTL freeze | die 5,359.68 by 1,315.44 um (7.050 mm2), partition 1,309.92 by 1,024.38 um; both `die_area_um2` goals met | sign-off `goals` |
 | Strip of about 4.5:1 | 4.07 to 1 (listed) | `make check-floorplan` |
-| Utilization 62% | partition 62.5%, top strip 50.8% (listed) | `make check-floorplan` |
+| Utilization 62% | partition 67.4% in its frozen outline (listed), top strip 50.4% (listed) | `make check-floorplan` |
 | Channels at most 30 um | 29.76 um | `make check-floorplan` |
 | Layers: partition Metal1-Metal5, top to TopMetal1, TopMetal2 power | routed with 0 router violations at both levels | sign-off `routing`, `make route-check` |
-| Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.342%, VSS 0.480%; top VDD 0.383%, VSS 0.351% with the partitions' 163 mW counted; at 1.25 times the levels' own runs add to 1.079%, and the flat run of the die with its four partitions gives VDD 0.883%, VSS 0.833% (255.5 mW) | sign-off `ir`, `make power-targets`, `make flat-drop` |
-| Electromigration under 70% of the LEF limit at 1.25 times power | worst segment: partition 27.9% (VSS Metal1 rail), top 33.6% (VDD Metal1 rail at 2745.2, 1300.3 um, beside the middle VDD tap), every other layer and via class at most 21.0% at either level; the solver's figure on the rail beside a tap was 77.7% before the grid's bridges and is 8.5% by hand (run `em-rail`) | `make power-targets`, `make power-reports` |
-| Power at the peak workload (typical corner) | partition 40.72 mW, top 204.4 mW with its four partitions | sign-off `power` |
-| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 104 on the top with its 687 diodes removed (runs `antenna-strict` and `signoff-4`) | `make antenna-strict` |
-| DRC, LVS | clean at both levels (862 rules; top DRC 83 minutes), LVS 11 of 11 at each level | sign-off `drc`, `lvs` |
-| 20 scan chains balanced within 10% | 1,055 to 1,153 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
-| Line and branch coverage 90% | top 99.3% and 98.1%, partition 98.6% and 96.85% | sign-off `coverage` |
-| Mutants 85% | partition 27 of 30 (90.0%); top 26 of 30 (86.7%); control logic 17 of 20 at each level | sign-off `mutants` |
+| Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.361%, VSS 0.513%; top VDD 0.416%, VSS 0.396% with the partitions' 167 mW counted; at 1.25 times the levels' own runs add to 1.162%, and the flat run of the die with its four partitions gives VDD 0.925%, VSS 0.917% (260.1 mW) | sign-off `ir`, `make power-targets`, `make flat-drop` |
+| Electromigration under 70% of the LEF limit at 1.25 times power | worst segment: partition 32.7% (VSS Metal1 rail), top 28.6% (VDD Metal1 rail at 585.0, 1292.8 um), every other layer and via class at most 21.2% at either level | `make power-targets`, `make power-reports` |
+| Power at the peak workload (typical corner) | partition 41.82 mW, top 208.1 mW with its four partitions | sign-off `power` |
+| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 214 on the top with its 669 diodes removed (run `signoff-5`) | `make antenna-strict` |
+| DRC, LVS | clean at both levels (862 rules), LVS 11 of 11 at each level | sign-off `drc`, `lvs` |
+| 20 scan chains balanced within 10% | 1,141 to 1,153 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
+| Line and branch coverage 90% | top 99.3% and 98.2%, partition 98.7% and 97.3% | sign-off `coverage` |
+| Mutants 85% | partition 26 of 30 (86.7%), control logic 17 of 20; top 26 of 30 (86.7%), control logic 18 of 20 | sign-off `mutants` |
 | Gate-level simulation, random and all-ones starts | 24 of 24 at each level | sign-off `gatesim` |
 | BIST passing on the final netlist | 28 signatures read through the TAP on the final netlists, fail bit 0 | `make bist-netlist` |
 | Netlist equal to the RTL | both levels' final netlists proved equal (scan held off); sign-off's equiv and rtl pass at both levels | `make equiv`, sign-off `equiv`, `rtl` |
 | No control output unknown after reset | the RTL and the final netlists from an unknown start give the 26 records of case small as the model does; the RTL's test start (BIST with scan shifting in test mode) passes in four states too | `make xcheck`, `make xcheck-netlist` |
 | No decision on a memory word that the event has not written | 24 of 24 runs of the RTL in two states from random registers and macro words | `make bench-random` |
-| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; timed from its views, the top's worst slack of each path group agrees with the sign-off within 2 ps but for the scan outputs' setup in func (+0.109 against +0.195 ns), and single endpoints through the partitions' pins differ by up to 0.127 ns; LEF and GDS pins agree; the partition timed alone from its files agrees with its sign-off within 2 ps at every endpoint and corner, and the top within 3 ps at the typical corner (run `handoff-levels`) | `make handoff`, `make handoff-trial` |
+| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; timed from its files, the partition agrees with its sign-off within 2 ps at every endpoint and corner, and the top's worst slack of each path group within 6 ps but for the scan outputs' setup in func at the slow corner (+0.304 against +0.394 ns); single endpoints through the partitions' pins differ by up to 0.153 ns; LEF and GDS pins agree | `make handoff`, `make handoff-trial` |
 
 ## Status
 
@@ -78,13 +76,13 @@ Open, each in `signoff/pending` with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Builder budget | 2 of 166 events within 4,096 pairs miss 1,024 candidate cycles (1,241 and 1,281); even the best split into consecutive groups needs 1,068 on the second and more than 1,024 on 112 of 194 uniform events (run `builder-bound`) | a hit streamed past four columns meets fewer than four of its neighbours unless groups line up with sectors; the fix is a second candidate a cycle, not built (review R16 to R18) |
-| Strip utilization | 50.8% against 62% | the strip at 62% does not route beside the slot SRAMs (run `top-strip`) |
+| Partition utilization | 67.4% in the frozen outline against the start at 62% | the second candidate lane added 4,643 cells after RTL freeze, inside the outline frozen at 62.6% |
+| Strip utilization | 50.4% against 62% | the strip at 62% does not route beside the slot SRAMs (run `top-strip`) |
 | Aspect ratio | 4.07 to 1 against about 4.5 to 1 | follows from the 275 um strip and the partitions' frozen outline |
 
-`make signoff` therefore ends with a failure, from `make build-budget` alone. In run
-`signoff-4` the strict antenna targets failed too, on a report path of their own; with the
-path fixed they pass on that run's layouts, and no whole `make signoff` has run since.
+In run `signoff-5` the whole `make signoff` passed: both levels give
+SIGNOFF PASS, every project script passes, and the floorplan check reports
+the three items above as listed.
 
 ## Using the repository
 
@@ -96,15 +94,15 @@ run if you like; otherwise it is created.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, build-budget check (a listed miss), the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants at both levels runs beside the flow on its own cores. A clean-clone run with an empty HOME took 25 minutes at commit `7c38f3b` on 15 cores, and 27 minutes at `7c40784` beside the sign-off of run `release-1.0` |
+| `make ci` | the test command: model check, build-budget check, the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants at both levels runs beside the flow on its own cores. A clean-clone run with an empty HOME took 25 minutes at commit `32299c8` on 15 cores, beside the sign-off of run `signoff-5` |
 | `make` | rebuilds every result from the committed files, to GDS |
-| `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (1 hour 42 minutes in run `release-1.0` on 15 cores; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (2 hours 13 minutes in run `signoff-5` on 15 cores, with a CI run beside it for 25 minutes; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make bench` | the testbench in Verilator, every run |
 | `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
 | `make xcheck` | the testbench on the RTL in the simulator's four-state mode, case small, and the test start |
 | `make bench-random` | every bench run in two states from random registers and macro words, seeds 1 and 2 |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make builder-bound` | the builder's range cycles against the best split into consecutive groups and a floor for any grouping, on the missing case events and 200 uniform events (figures only) |
+| `make builder-bound` | the builder's range cycles, two candidates a cycle, against the best split into consecutive groups and a floor for any grouping at one candidate a cycle, on 200 uniform events (figures only) |
 | `make synth`, `make place`, `make route`, `make gds` | the flow of both levels by stage |
 | `make checks` | flat timing, power targets, the flat drop run, the power reports (drop maps, worst segment of each layer and via class, tap currents), layout figures, the four-state run and the strict antenna run (`doc/checks.rst`) |
 | `make route-check`, `make check-floorplan` | the CI gates on the routed and placed levels |
