@@ -84,6 +84,25 @@ In run `signoff-5` the whole `make signoff` passed: both levels give
 SIGNOFF PASS, every project script passes, and the floorplan check reports
 the three items above as listed.
 
+Known weaknesses, none of them a failing check:
+
+- The requirements give segment building 4,096/COLUMNS of an event's
+  cycles. The range cycles keep to that, but the builder's anchor reads,
+  group tails and write stalls come out of the other phases' 3,444 cycles;
+  the event's bound holds (review R20). The builder's budget is shown for
+  the chosen 4 columns only, and would need a larger pair cap from 6
+  columns on (review R21).
+- Surviving mutants are argued equivalent in the run records, not proved:
+  seven in the partition and six at the top. Top mutant 24 (a partition's
+  BIST done in the column merge) is caught only by `make bench-faults`,
+  which forces macro pins and so is not part of the sign-off's bench.
+- The sign-off's `rtl` check rests 69 compare points of the partition and
+  76 of the top on random cycles; `make equiv` proves both final netlists.
+- The top's layout flow times the partitions from views with nominal
+  parasitics. The hand-off views, written with each corner's parasitics,
+  time single endpoints through the partitions' pins up to 0.153 ns worse,
+  still with positive slack; flat timing across the hierarchy passes.
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, the four tools listed in
