@@ -6,7 +6,7 @@ include tools/tools.mk
 
 # Simulation, model and bench targets
 -include tb/bench.mk model/model.mk
--include tools/eqcheck.mk
+-include tools/equiv.mk
 -include tools/scan.mk
 include checks/gate.mk
 include checks/checks.mk

@@ -5,7 +5,7 @@ SCAN_THREADS ?= 4
 SCAN_LIMIT_S ?= 600
 SCAN_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Netlists written from the layout databases (tools/eqcheck.mk), and the flow's chain reports
+# Netlists written from the layout databases (tools/equiv.mk), and the flow's chain reports
 SCAN_NETLIST_rrf_partition ?= build/verify/netlist/rrf_partition.v
 SCAN_NETLIST_rrf_core      ?= build/verify/netlist/rrf_core.v
 SCAN_CHAINS_rrf_partition  ?= build/flow/rrf_partition/scan_chains.txt
