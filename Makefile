@@ -103,12 +103,20 @@ VIEW_STAGE ?= 6_final
 views: $(VIEWS)/rrf_partition_slow.lib
 
 $(PART)/views.stamp: $(PART)/$(VIEW_STAGE).odb FORCE
-	@$(STAMP) $@ $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/rrf_partition.tcl $(COMMON) constraints/rrf_partition.sdc
+	@$(STAMP) $@ $(PART)/$(VIEW_STAGE).odb flow/views.tcl flow/rrf_partition.tcl $(COMMON) constraints/rrf_partition.sdc \
+		flow/handoff_spef.tcl
 
+# The corners' parasitics come from the same extraction as the hand-off views'
 $(VIEWS)/rrf_partition_slow.lib: $(PART)/views.stamp
-	$(call layout,rrf_partition,views,views_fast,VIEW_CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
-	$(call layout,rrf_partition,views,views_typ,VIEW_CORNER=typ VIEW_STAGE=$(VIEW_STAGE))
-	$(call layout,rrf_partition,views,views_slow,VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
+	@$(call log_run,start corner parasitics rrf_partition)
+	@mkdir -p $(PART)/corners
+	HANDOFF_LEVEL=rrf_partition HANDOFF_DEF=$(PART)/$(VIEW_STAGE).def HANDOFF_LEFS= HANDOFF_OUT=$(PART)/corners \
+		openroad -exit -no_splash -threads $(THREADS) flow/handoff_spef.tcl > $(PART)/corners.log 2>&1 \
+		|| { tail -5 $(PART)/corners.log; exit 1; }
+	@$(call log_run,done corner parasitics rrf_partition)
+	$(call layout,rrf_partition,views,views_fast,VIEW_CORNER=fast VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF_DIR=$(PART)/corners)
+	$(call layout,rrf_partition,views,views_typ,VIEW_CORNER=typ VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF_DIR=$(PART)/corners)
+	$(call layout,rrf_partition,views,views_slow,VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_SPEF_DIR=$(PART)/corners)
 
 $(VIEWS)/rrf_partition.lef: $(VIEWS)/rrf_partition_slow.lib
 

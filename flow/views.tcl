@@ -21,10 +21,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    set_via_resistance
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/${stage}_$corner.spef
-    read_spef $out/${stage}_$corner.spef
+    # Each corner's parasitics as the hand-off views and the sign-off's extraction corners have
+    # them. With the nominal extraction the top timed paths through the partition's pins up to
+    # 0.153 ns better than the hand-off views.
+    read_spef $::env(VIEW_SPEF_DIR)/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
