@@ -33,19 +33,28 @@ proc size_of {inst} {
 set srams [concat [insts_of RM_IHPSG13_1P_*] [insts_of RM_IHPSG13_2P_*]]
 
 if {$level eq "rrf_partition"} {
-    # Fill the rows from the north: two single-port macros, then the two-port one beside the next
-    set singles [insts_of RM_IHPSG13_1P_*]
-    set doubles [insts_of RM_IHPSG13_2P_*]
-    set order [concat [lrange $singles 0 1] $doubles [lrange $singles 2 end]]
+    # Rows from the settings, by instance name, north row first
     set rows {}
-    for {set row 0} {$row < $macro_rows} {incr row} {
-        lappend rows [lrange $order [expr {2 * $row}] [expr {2 * $row + 1}]]
+    foreach patterns $macro_rows {
+        set row {}
+        foreach pattern $patterns {
+            set found [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] $pattern]
+            if {[llength $found] != 1} {
+                error "macro row pattern $pattern matches [llength $found] SRAMs"
+            }
+            lappend row [$block findInst [lindex $found 0]]
+        }
+        lappend rows $row
+    }
+    if {[llength [concat {*}$rows]] != [llength $srams]} {
+        error "the macro rows hold [llength [concat {*}$rows]] of [llength $srams] SRAMs"
     }
     set rows [lreverse $rows]
 
     # Stack the rows from the south edge, each row centred
     set y $core_bottom
     set channels {}
+    set gaps {}
     set left $core_right
     set right $core_left
     foreach row $rows {
@@ -64,22 +73,25 @@ if {$level eq "rrf_partition"} {
             place_at $inst $x $y $macro_orient
             set x [expr {$x + $width + $macro_gap}]
         }
-        if {[llength $row] == 2} {
-            lappend gaps [microns [[[lindex $row 0] getBBox] xMax]] [microns [[[lindex $row 1] getBBox] xMin]]
+        foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+            lappend gaps [list [microns [[$west getBBox] xMax]] [microns [[$east getBBox] xMin]]]
         }
         set top [expr {$y + $row_height}]
         set y [expr {$core_bottom + [snap_up [expr {$top + $macro_channel - $core_bottom}] 3.78]}]
         lappend channels [list $top $y]
     }
+    set spans {}
     foreach channel $channels {
         lappend spans [list $left [lindex $channel 0] $right [lindex $channel 1]]
     }
     set channels [lrange $spans 0 end-1]
 
-    # Keep the gap between the two columns of macros free of cells: it is the way north for the
-    # lower rows' pin wires. The blockage is soft, so that repair can still put buffers there.
-    if {[info exists gaps]} {
-        create_blockage -soft -region [list [tcl::mathfunc::min {*}$gaps] $core_bottom [tcl::mathfunc::max {*}$gaps] $top]
+    # Keep the gaps between the macros of a row free of cells: they are the way north for the
+    # south row's pin wires. The blockages are soft, so that repair can still put buffers there.
+    foreach column [lsort -unique -real -index 0 $gaps] {
+        lassign $column x1 x2
+        create_blockage -soft -region [list [expr {min($x1, $x2)}] $core_bottom [expr {max($x1, $x2)}] $top]
+        puts "soft blockage over the macro gap at x [format %.2f $x1] to [format %.2f $x2] um"
     }
 } else {
     # Partitions side by side from the west, in name order
@@ -101,9 +113,11 @@ if {$level eq "rrf_partition"} {
         }
         lassign [size_of $sram] width height
         set box [$part getBBox]
+        # The outer slots go flush with the core's ends: the strip beside them is too narrow for
+        # the grid's Metal1 channel repair
         switch [lindex $slot_sides [lsearch $parts $part]] {
-            west {set x [microns [$box xMin]]}
-            east {set x [expr {[microns [$box xMax]] - $width}]}
+            west {set x [expr {$part eq [lindex $parts 0] ? $core_left : [microns [$box xMin]]}]}
+            east {set x [expr {$part eq [lindex $parts end] ? $core_right - $width : [microns [$box xMax]] - $width}]}
             default {set x [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $width / 2}]}
         }
         place_at $sram $x [expr {$core_top - $height}] $slot_orient

@@ -4,25 +4,33 @@ set sdc_file constraints/rrf_partition.sdc
 set block_views {}
 
 # Floorplan
-# The width is the pitch of the top strip: (5360 - 2 x 15 margin - 3 x 30 channel) / 4 = 1310 um.
-# The height is (cells at their scan twins' size x repair growth + 305,000 um2 of SRAMs) / 62% / core width;
-# the first real netlist (40,300 cells, 675,000 um2 so) gave 1,217 um of core.
-set die_width 1310.0
-# The outline was frozen at RTL freeze at 1,309.92 by 1,024.38 um. The second candidate lane added
-# 4,643 cells, which at 62% would make the partition 1,103.76 um high, so the height is held.
-set die_height 1024.38
+# The width makes the top about 4.5 to 1 with both levels at 62%: four partitions, three 30 um
+# channels and two 15 um margins give 4 x 1400 + 120 = 5720 um, and the strip that holds the top's
+# cells at 62% then gives a die about 1,257 um high. The height is
+# (cells at their scan twins' size x repair growth + 305,000 um2 of SRAMs) / 62% / core width.
+set die_width 1400.0
 set core_margin 5.0
 set target_utilization 0.62
-# Repair buffers and resizing added 3% to the cell area of the first placed partition
-set repair_growth 1.03
+# Repair buffers, the tree and resizing added 4.4% to the cell area by placement (run signoff-5:
+# 883,223 um2 of cells and SRAMs placed against 578,204 um2 of netlist cells at their scan size)
+set repair_growth 1.044
 set routing_layers Metal2-Metal5
 
-# Macros: rows of two along the south edge, pins flipped north toward the logic
-set macro_rows 3
-set macro_channel 40.0
-# The gap between the two macros of a row is the way north for the lower rows' pin wires.
-# At 20 um the router led those wires round the west column, up to 1 mm out of their way.
-set macro_gap 60.0
+# Macros: two rows of three along the south edge, pins flipped north toward the logic. Each row is
+# listed west to east, the north row first. The owner macro goes in the middle of the south row: its
+# table's compare and select sit in the channel beside it, so only the lanes' claims cross the north
+# row. The coordinate macro, which the loader, builder and extractor share, sits above it.
+set macro_rows {
+    {u_bank0.* u_coord.* u_bank1.*}
+    {u_bank2.* u_owner_table.* u_bank3.*}
+}
+# The channel between the rows holds the south row's read registers and BIST engines. At 40 um its
+# wires to the gaps left 772 tracks of overflow at global route, at 60 um 216.
+set macro_channel 60.0
+# The gaps between the macros of a row are the way north for the south row's pin wires.
+# At 20 um the router led those wires round the outer macros, up to 1 mm out of their way, so the
+# gaps take what the rows leave of the core width.
+set macro_gap 66.0
 set macro_halo 10.0
 set block_halo 2.0
 set macro_orient MX
