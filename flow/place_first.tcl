@@ -112,6 +112,133 @@ if {[llength $parts] && [info exists pitch_stages]} {
     }
 }
 
+# Keep each of the fitter's units in spans of the strip, in data-flow order from west to east, so
+# that only the buses between units cross the strip. A gate goes with the first register that its
+# output reaches; a register with the longest pattern that matches its name.
+if {[llength $parts] && [info exists unit_order]} {
+    set owner [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set plain [string map {\\ {}} [$inst getName]]
+        set best ""
+        foreach pattern $unit_order {
+            if {[string match $pattern $plain] && [string length $pattern] > [string length $best]} {
+                set best $pattern
+            }
+        }
+        if {$best ne ""} {
+            dict set owner [$inst getName] $best
+            lappend queue $inst
+        }
+    }
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            set unit [dict get $owner [$inst getName]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set gate [$driver getInst]
+                    set master [$gate getMaster]
+                    if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]
+                        || [$gate getGroup] ne "NULL" || [dict exists $owner [$gate getName]]} {
+                        continue
+                    }
+                    dict set owner [$gate getName] $unit
+                    lappend next $gate
+                }
+            }
+        }
+        set queue $next
+    }
+
+    # Rows free at each x: the strip's height, less a slot SRAM, its halo and its read band; none in a
+# pitch band
+    set strip_bottom [expr {[[[lindex $parts 0] getBBox] yMax] + [dbu $block_halo]}]
+    set bands {}
+    foreach region [$block getRegions] {
+        if {[string match pitch_* [$region getName]]} {
+            foreach box [$region getBoundaries] {
+                lappend bands [list [microns [$box xMin]] [microns [$box xMax]]]
+            }
+        }
+    }
+    set slots {}
+    foreach sram [concat [insts_of RM_IHPSG13_1P_*] [insts_of RM_IHPSG13_2P_*]] {
+        set box [$sram getBBox]
+        lappend slots [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box xMax]] + $macro_halo}] \
+            [expr {[microns [$box yMin]] - $macro_halo - $read_band}]]
+    }
+    proc free_top {x} {
+        global bands slots core
+        foreach band $bands {
+            if {$x >= [lindex $band 0] && $x < [lindex $band 1]} {
+                return ""
+            }
+        }
+        set top [microns [$core yMax]]
+        foreach slot $slots {
+            if {$x >= [lindex $slot 0] && $x < [lindex $slot 1]} {
+                set top [expr {min($top, [lindex $slot 2])}]
+            }
+        }
+        return $top
+    }
+
+    # Cell area of each unit, then spans from unit_start east, each filled to unit_density
+    set x $unit_start
+    set bottom [microns $strip_bottom]
+    foreach pattern $unit_order {
+        set area 0.0
+        set members {}
+        dict for {inst_name unit} $owner {
+            if {$unit eq $pattern} {
+                set inst [$block findInst $inst_name]
+                set master [$inst getMaster]
+                set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+                lappend members $inst
+            }
+        }
+        set need [expr {$area / $unit_density}]
+        set boxes {}
+        set open ""
+        while {$need > 0} {
+            set top [free_top $x]
+            if {$open ne "" && $top ne [lindex $open 1]} {
+                lappend boxes [list [lindex $open 0] $x [lindex $open 1]]
+                set open ""
+            }
+            if {$top ne ""} {
+                if {$open eq ""} {
+                    set open [list $x $top]
+                }
+                set need [expr {$need - ($top - $bottom)}]
+            }
+            set x [expr {$x + 1.0}]
+        }
+        lappend boxes [list [lindex $open 0] $x [lindex $open 1]]
+
+        set name "unit_[incr unit_count]"
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box $boxes {
+            lassign $box x1 x2 top
+            odb::dbBox_create $region [dbu $x1] $strip_bottom [dbu $x2] [dbu $top]
+        }
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        puts "$pattern: [llength $members] cells, [format %.0f $area] um2, kept within x [lmap box $boxes {format %.0f-%.0f [lindex $box 0] [lindex $box 1]}] um"
+    }
+}
+
 global_placement -density $place_density -random_seed 1
 
 save_stage 3_1_place_first

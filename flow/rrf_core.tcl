@@ -13,11 +13,11 @@ set block_views [list $::env(PARTITION_VIEWS)/rrf_partition]
 set side_margin 15.0
 set south_margin 15.0
 set part_channel 30.0
-set strip_least 275.0
+set strip_least 0.0
 set core_margin 2.0
 set target_utilization 0.62
 # Repair buffers and resizing added 10% to the cell area of the first placed top
-set repair_growth 1.10
+set repair_growth 1.135
 set routing_layers Metal2-TopMetal1
 
 # Macros: slot k above partition k, pins facing south. The inner two sit at the outer ends of their
@@ -103,6 +103,20 @@ set pitch_stages {
     {u_evbuf.g_slot?3?.u_return.* 2 2 3}
 }
 set read_band 24.0
+
+# The fitter's units in data-flow order from west to east: the accumulator, which the chain
+# channels feed, up to the ring bus's channel (x 2,845 to 2,875 um), the output over it, then the
+# solver's registers and the multiplier and divider that they drive. Each unit gets spans of the
+# strip in proportion to its cells, around the pitch bands and below the slot SRAMs.
+set unit_order {
+    u_fitter.u_accumulator.*
+    u_fitter.u_ring_output.*
+    u_fitter.u_solver.*
+    u_fitter.u_solver.u_multiplier.*
+    u_fitter.u_solver.u_divider.*
+}
+set unit_start 1960.0
+set unit_density 0.80
 
 # Scan: chains 0 to 3 of the top, run from the west edge
 set scan_chains 4
