@@ -143,7 +143,7 @@ foreach name {VDD VSS} {
 # Outline: the top is a strip of about 4.5 to 1
 if {$level eq "rrf_core"} {
     set aspect [expr {double([$die dx]) / [$die dy]}]
-    verdict [expr {abs($aspect - 4.5) <= 0.25}] "strip of about 4.5 to 1" [format "%.2f to 1 (%.2f by %.2f um)" $aspect [microns [$die dx]] [microns [$die dy]]] aspect
+    verdict [expr {abs($aspect - 4.5) <= 0.1}] "strip of 4.4 to 4.6 to 1" [format "%.2f to 1 (%.2f by %.2f um)" $aspect [microns [$die dx]] [microns [$die dy]]] aspect
 }
 
 # Utilization: cells and SRAMs over the core that the partitions leave
@@ -209,7 +209,8 @@ if {$level eq "rrf_partition"} {
     }
     verdict [expr {$narrowest >= 40.0}] "channels between SRAM rows at least 40 um" [format "%.2f um" $narrowest]
     set rows [lsort -unique -real [lmap sram $srams {microns [[$sram getBBox] yMin]}]]
-    verdict [expr {[llength $srams] == 2 * [llength $rows]}] "two SRAMs a row" "[llength $srams] in [llength $rows] rows"
+    verdict [expr {[llength $srams] == 3 * [llength $rows] && [llength $rows] == 2}] "two rows of three SRAMs" \
+        "[llength $srams] in [llength $rows] rows"
 } else {
     foreach sram $srams part $parts {
         lassign [box_um [$sram getBBox]] sx1 sy1 sx2 sy2

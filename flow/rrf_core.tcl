@@ -7,16 +7,17 @@ set block_views [list $::env(PARTITION_VIEWS)/rrf_partition]
 # Partitions west to east below a strip along the north edge. The width is 4 partitions, 3 channels and
 # 2 margins. The strip makes the free area (die less partitions) hold the cells and slot SRAMs at 62%:
 # strip = ((cells + SRAMs) / 0.62 + 4 x partition area) / width - partition height - south margin.
-# The strip is at least 275 um, because at 62% (204 um) global routing overflowed on Metal3 and Metal5,
-# the only horizontal signal layers, beside the slot SRAMs, which block Metal3 over 119 um of the
-# strip's height.
+# The strip is at least 240 um. At 62% it is 196 um, and global routing overflowed on Metal3 and
+# Metal5, the only horizontal signal layers, beside the slot SRAMs, which block Metal3 over 119 um
+# of the strip's height: 21,691 tracks at 196 um, 1,450 at 235 um (stopped), 1,030 at 240 um, which
+# the detailed router closed with no violation.
 set side_margin 15.0
 set south_margin 15.0
 set part_channel 30.0
-set strip_least 0.0
+set strip_least 240.0
 set core_margin 2.0
 set target_utilization 0.62
-# Repair buffers and resizing added 10% to the cell area of the first placed top
+# Repair buffers, repeaters and resizing added 13.5% to the cell area by placement (run signoff-5)
 set repair_growth 1.135
 set routing_layers Metal2-TopMetal1
 
@@ -103,20 +104,6 @@ set pitch_stages {
     {u_evbuf.g_slot?3?.u_return.* 2 2 3}
 }
 set read_band 24.0
-
-# The fitter's units in data-flow order from west to east: the accumulator, which the chain
-# channels feed, up to the ring bus's channel (x 2,845 to 2,875 um), the output over it, then the
-# solver's registers and the multiplier and divider that they drive. Each unit gets spans of the
-# strip in proportion to its cells, around the pitch bands and below the slot SRAMs.
-set unit_order {
-    u_fitter.u_accumulator.*
-    u_fitter.u_ring_output.*
-    u_fitter.u_solver.*
-    u_fitter.u_solver.u_multiplier.*
-    u_fitter.u_solver.u_divider.*
-}
-set unit_start 1960.0
-set unit_density 0.80
 
 # Scan: chains 0 to 3 of the top, run from the west edge
 set scan_chains 4

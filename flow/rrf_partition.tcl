@@ -4,11 +4,13 @@ set sdc_file constraints/rrf_partition.sdc
 set block_views {}
 
 # Floorplan
-# The width makes the top about 4.5 to 1 with both levels at 62%: four partitions, three 30 um
-# channels and two 15 um margins give 4 x 1400 + 120 = 5720 um, and the strip that holds the top's
-# cells at 62% then gives a die about 1,257 um high. The height is
-# (cells at their scan twins' size x repair growth + 305,000 um2 of SRAMs) / 62% / core width.
+# The width makes the top about 4.5 to 1: four partitions, three 30 um channels and two 15 um
+# margins give 4 x 1400 + 120 = 5720 um. At 62% the partition would be 1,043 um high, but the top's
+# strip must be 240 um high to route (it overflowed at 235 um), and the top's die-area goal of
+# 7,300,000 um2 then leaves 1,276 um of height: 15 um south margin, partition, strip. So the
+# partition takes the rest, 1,016.82 um, and its cells and SRAMs fill about 63.5% of its core.
 set die_width 1400.0
+set die_height 1016.82
 set core_margin 5.0
 set target_utilization 0.62
 # Repair buffers, the tree and resizing added 4.4% to the cell area by placement (run signoff-5:

@@ -49,8 +49,8 @@ from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 
 # Feed points: the five taps a net on the north edge, where the chip's TopMetal2 trunks end
-sources.VDD = [["TopMetal2", 535.97, 1305.44], ["TopMetal2", 1607.905, 1305.44], ["TopMetal2", 2679.84, 1305.44], ["TopMetal2", 3751.775, 1305.44], ["TopMetal2", 4823.71, 1305.44]]
-sources.VSS = [["TopMetal2", 575.97, 1305.44], ["TopMetal2", 1647.905, 1305.44], ["TopMetal2", 2719.84, 1305.44], ["TopMetal2", 3791.775, 1305.44], ["TopMetal2", 4863.71, 1305.44]]
+sources.VDD = [["TopMetal2", 571.87, 1263.86], ["TopMetal2", 1715.615, 1263.86], ["TopMetal2", 2859.36, 1263.86], ["TopMetal2", 4003.105, 1263.86], ["TopMetal2", 5146.85, 1263.86]]
+sources.VSS = [["TopMetal2", 611.87, 1263.86], ["TopMetal2", 1755.615, 1263.86], ["TopMetal2", 2899.36, 1263.86], ["TopMetal2", 4043.105, 1263.86], ["TopMetal2", 5186.85, 1263.86]]
 
 # Clock-domain crossings between tck and clk, and the asynchronous inputs
 [[crossing]]

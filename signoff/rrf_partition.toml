@@ -58,6 +58,6 @@ from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 
 # Feed points: the north ends of the TopMetal1 straps, where the top's TopMetal2 straps join them
-sources.VDD = [["TopMetal1", 90.28, 1020.0], ["TopMetal1", 220.28, 1020.0], ["TopMetal1", 350.28, 1020.0], ["TopMetal1", 480.28, 1020.0], ["TopMetal1", 610.28, 1020.0], ["TopMetal1", 740.28, 1020.0], ["TopMetal1", 870.28, 1020.0], ["TopMetal1", 1000.28, 1020.0], ["TopMetal1", 1130.28, 1020.0], ["TopMetal1", 1260.28, 1020.0]]
-sources.VSS = [["TopMetal1", 25.28, 1020.0], ["TopMetal1", 155.28, 1020.0], ["TopMetal1", 285.28, 1020.0], ["TopMetal1", 415.28, 1020.0], ["TopMetal1", 545.28, 1020.0], ["TopMetal1", 675.28, 1020.0], ["TopMetal1", 805.28, 1020.0], ["TopMetal1", 935.28, 1020.0], ["TopMetal1", 1065.28, 1020.0], ["TopMetal1", 1195.28, 1020.0]]
+sources.VDD = [["TopMetal1", 90.28, 1012.5], ["TopMetal1", 220.28, 1012.5], ["TopMetal1", 350.28, 1012.5], ["TopMetal1", 480.28, 1012.5], ["TopMetal1", 610.28, 1012.5], ["TopMetal1", 740.28, 1012.5], ["TopMetal1", 870.28, 1012.5], ["TopMetal1", 1000.28, 1012.5], ["TopMetal1", 1130.28, 1012.5], ["TopMetal1", 1260.28, 1012.5], ["TopMetal1", 1390.28, 1012.5]]
+sources.VSS = [["TopMetal1", 25.28, 1012.5], ["TopMetal1", 155.28, 1012.5], ["TopMetal1", 285.28, 1012.5], ["TopMetal1", 415.28, 1012.5], ["TopMetal1", 545.28, 1012.5], ["TopMetal1", 675.28, 1012.5], ["TopMetal1", 805.28, 1012.5], ["TopMetal1", 935.28, 1012.5], ["TopMetal1", 1065.28, 1012.5], ["TopMetal1", 1195.28, 1012.5], ["TopMetal1", 1325.28, 1012.5]]
 
