@@ -606,58 +606,87 @@ Floorplan
 ---------
 
 The die is a strip between the hit-collection block (north) and the
-trigger-decision block (south). The outline below was fixed at RTL freeze
-from the measured areas of the routed levels.
+trigger-decision block (south), fixed for release 1.2 from the measured
+areas of run ``signoff-5``.
 
 ==================  ==========================================  ===========================================
-Region              Place                                       Size at RTL freeze
+Region              Place                                       Size
 ==================  ==========================================  ===========================================
-die                 origin at the south-west corner             5,359.68 by 1,315.44 um (7.050 mm2), 4.1 to 1
-top strip           north edge, full width                      275 um high, logic at 51% of its free area
-partitions 0 to 3   below the strip, x = 15.36, 1,355.04,       1,309.92 by 1,024.38 um each, 62.6%
-                    2,694.72 and 4,034.40 um, y = 15 um
+die                 origin at the south-west corner             5,718.72 by 1,273.86 um (7.285 mm2), 4.49 to 1
+top strip           north edge, full width                      240 um high, logic at 54% of its free area
+partitions 0 to 3   below the strip, x = 15.36, 1,444.80,       1,399.68 by 1,016.82 um each, 63.1%
+                    2,874.24 and 4,303.68 um, y = 15 um
 channels            between partitions                          29.76 um
 margins             west, east and south                        15.4, 15.4 and 15.0 um
-supply taps         north edge, TopMetal2, 20 um wide           VDD at x = 535.97, 1,607.91, 2,679.84,
-                                                                3,751.78 and 4,823.71 um, VSS 40 um east
+supply taps         north edge, TopMetal2, 20 um wide           VDD at x = 571.87, 1,715.62, 2,859.36,
+                                                                4,003.11 and 5,146.85 um, VSS 40 um east
                                                                 of each
 ==================  ==========================================  ===========================================
 
-The partition's size follows from its six macros and its cells at 62%. At
-62% the top strip would be 204 um high and the die 4.3 to 1, but the top
-did not route there. Each slot SRAM is 119 um high and leaves Metal3,
-one of the two horizontal signal layers under TopMetal1, to the rest of
-the strip, and the fitter's 22,000 cells spread along 3 mm of it. Global
-routing overflowed by 8% of the die at 204 um and by 747 tracks at 255 um,
-all beside a slot SRAM. Once the pitch stages were held over their
-partitions, so that each bus along the strip takes its full length, 265 um
-overflowed too, and 275 um routed cleanly (run records "Top strip height
-and the routing of the top" and "Pitch stages held over their
-partitions"). The strip is therefore 275 um high, and the die 4.1 to 1
-instead of 4.5 to 1. A wider die at the same partition area would be 4.5 to
-1 only with longer, lower partitions and a longer strip, and would not be
-smaller.
+Utilization is counted as cells and SRAMs over the core, less the
+partitions at the top, as ``make check-floorplan`` measures it. In run
+``signoff-5`` a partition placed 883,223 um2 of cells and SRAMs, so at 62%
+its core is 1,424,553 um2, and the top placed 824,608 um2, which at 62%
+needs 1,330,013 um2 of free area. Four partitions, three 30 um channels and
+two 15 um margins give a width of 4 x 1,400 + 120 = 5,720 um. A partition
+1,400 um wide is 1,043 um high at 62%, the strip at 62% is then 196 um, and
+the die is 5,719 by 1,255 um, 4.56 to 1.
 
-The six macros of a partition take 305,000 um2. In the top strip each slot
-macro and its dispatch logic sit above their partition, pins facing south.
-Slots 0 and 1 sit at the west ends of their partitions and slots 2 and 3
-at the east ends, so that the centre of the strip keeps its full height
-for 1.8 mm. The hit input, the fitter and the AHB slave sit at the centre,
-and the TAP, the test-mode logic and the scan ports at the west end. The
-hit write bus, the four chain-return channels, the configuration bus and
-the BIST control run along the strip with a register stage for each
-partition pitch; a valid/ready channel that crosses such a stage uses a
-skid buffer. Each stage's registers are held in a 120 um band at the middle
-of the partition whose pitch the stage spans, because a placer sees no cost
-in bunching a chain of stages at one end. The ring-record bus
-runs down the channel between partitions 1 and 2, and its pins sit at the
-channel's mouth. The channels have no cell rows, so their tracks are free
-of the rails' vias.
+The strip did not route at 196 um. Global routing left 21,691 tracks of
+overflow, all horizontal beside the slot SRAMs, which block Metal3 over
+119 um of the strip's height and leave Metal5 as the only horizontal layer
+above them. Holding the fitter's units in regions in data-flow order made
+it worse (629,136 tracks), because the regions pushed the hit input and the
+AHB slave away from their pins. At 235 um global routing stopped with 1,450
+tracks over, and 240 um routed with no violation (run record "Outline at
+4.5 to 1"). The strip is therefore 240 um. The top's die-area goal of
+7,300,000 um2 then leaves 1,276 um of height at this width, so the
+partitions take 1,016.82 um and fill 63.1% of their cores, and the strip's
+logic fills 54% of its free area. A partition at 62% would make the die
+7.44 mm2.
 
-In a partition the six macros form rows along the south edge, two a row,
-pins facing the logic, with channels of at least 40 um where rows face each
-other. Logic sits in the northern part next to the pins. All partition pins
-sit on the north edge, on Metal2 and Metal4.
+In the top strip each slot macro and its dispatch logic sit above their
+partition, pins facing south. Slot 0 sits at the west end of the die and
+slot 3 at the east end, flush with the core. Slot 1 sits at the west end of
+partition 1 and slot 2 at the east end of partition 2, so that the centre
+of the strip keeps its full height for 2.0 mm. The hit input, the fitter
+and the AHB slave sit at the centre, and the TAP, the test-mode logic and
+the scan ports at the west end. The hit write bus, the four chain-return
+channels, the configuration bus and the BIST control run along the strip
+with a register stage for each partition pitch of 1,429.44 um; a valid/ready
+channel that crosses such a stage uses a skid buffer. Each stage's
+registers are held in a 120 um band at the middle of the partition whose
+pitch the stage spans, because a placer sees no cost in bunching a chain of
+stages at one end. The ring-record bus runs down the channel between
+partitions 1 and 2, and its pins sit at the channel's mouth. The channels
+have no cell rows, so their tracks are free of the rails' vias.
+
+In a partition the six macros form two rows of three along the south edge,
+flipped (MX) so that their pins face north toward the logic:
+
+==========  ====================================================  =================
+Row         Macros, west to east                                  y of the row
+==========  ====================================================  =================
+north       ``u_bank0``, ``u_coord``, ``u_bank1``                 207.90 um
+south       ``u_bank2``, ``u_owner_table``, ``u_bank3``           7.56 um
+==========  ====================================================  =================
+
+The macros of a row stand 66 um apart, and the rows leave a 63 um channel.
+The south row's read registers and BIST engines sit in that channel, and
+its wires run north through the two gaps of the north row, which carry soft
+blockages so that only repair buffers stand there. The owner macro is in the
+south row because its table's compare and select sit beside it, so only the
+lanes' claims cross the north row. At 40 um the channel left 772 tracks of
+overflow at global route, and at 60 um 216, which the detailed router closed
+without a violation. The logic sits in the 672 um above the north row, next
+to the pins.
+
+All 163 partition pins sit on the north edge, on Metal2 and Metal4, spread
+over its full width, on average one every 8.6 um against a track pitch of
+0.48 um. The supply pins are the TopMetal1 straps, 11 a rail (see Power
+grid). The supply taps are at one tenth, three tenths, five tenths, seven
+tenths and nine tenths of the width, so each tap feeds about one fifth of
+the strip.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +706,8 @@ VDD and VSS each enter at five taps on the north edge, at about one tenth,
 three tenths, five tenths, seven tenths and nine tenths of the width, where
 the chip's TopMetal2 trunks end. The top's TopMetal2 straps carry power
 only. A partition has Metal1 rails, Metal5 straps over its macros (which
-take supply on Metal4) and TopMetal1 straps, which are its supply pins. The
+take supply on Metal4) and TopMetal1 straps, which are its supply pins:
+10 um wide at a 130 um pitch, 11 a rail, 110 um of strap width a rail. The
 top carries its own grid in the strip and the channels: Metal1 rails,
 5 um TopMetal1 straps at a 65 um pitch, and 20 um TopMetal2 straps at a
 60 um pitch over the whole die. It joins each partition's TopMetal1 pins
@@ -688,13 +718,14 @@ partitions drew their current through the channels' straps, and the top's
 drop read 8.5%.
 
 Each VSS tap's stub runs from the inner VSS strap to the north edge across
-the north VDD strap, which is opened 5 um either side of it. At the west,
-middle and east taps a VDD TopMetal1 strap runs under the stub and would
-lose its vias to the north strap there. A TopMetal1 bridge of VDD under
-the stub joins the two ends of the opened strap, with vias on both sides,
-and takes that TopMetal1 strap with it. At the other two taps a VSS
-TopMetal1 strap lies under the stub, no VDD strap is cut off, and the gap
-stays open. Without the bridges, the rails of the north rows beside the
+the north VDD strap, which is opened 5 um either side of it. At the east
+tap a VDD TopMetal1 strap runs under the stub and would lose its vias to
+the north strap there. A TopMetal1 bridge of VDD under the stub joins the
+two ends of the opened strap, with vias on both sides, and takes that
+TopMetal1 strap with it. At the other four taps a VSS TopMetal1 strap lies
+under the stub, no VDD strap is cut off, and the gap stays open. Which taps
+need a bridge follows from the width, so the grid script finds them by
+query. Without the bridges, the rails of the north rows beside the
 cut-off straps carried the difference between neighbouring via stacks
 (run record "Metal1 rail beside the middle VDD tap").
 
@@ -729,11 +760,12 @@ configuration commit, after the first sign-off runs of both routed levels.
 The bench then covered 99.3% of the lines and 98.1% of the branches at the
 top and 98.6% and 96.8% in the partition, and runs the coverage check in
 CI. From here an RTL change needs a reason from a report, a review or a
-failing test. The outline above was stated at the same time. One review
+failing test. The first outline was stated at the same time. One review
 finding stayed open at freeze, the builder's cycle budget on evenly spread
 events (review R14). The builder's candidate schedule was changed after
 freeze for it, and then its ranges were streamed two candidates a cycle
 (reviews R16 and R20 to R24), as described under "Neighbor build". Both levels
-were laid out again after the second change, inside the frozen outline
-and with the partition's pins unchanged. The partition's cells and SRAMs
-then fill 67.4% of its core against the start at 62%, which stays listed.
+were laid out again after the second change, inside the frozen outline,
+where the partition's cells and SRAMs filled 67.4% of its core. For release
+1.2 the outline was fixed again, at 4.49 to 1, with the RTL unchanged (see
+Floorplan and reviews R25 to R30).
