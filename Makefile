@@ -29,7 +29,7 @@ COMMON := flow/common.tcl flow/scan.tcl tools/tools.mk tools/layout_hook.tcl
 .PHONY: synth-rrf_partition synth-rrf_core floorplan-rrf_partition floorplan-rrf_core
 .PHONY: place-rrf_partition place-rrf_core views early-rrf_partition early-rrf_core
 
-all: ci-flow check-floorplan gds views pictures
+all: ci-flow check-floorplan gds views pictures pitch-paths
 
 synth: synth-rrf_partition synth-rrf_core
 floorplan: floorplan-rrf_partition floorplan-rrf_core
@@ -248,6 +248,16 @@ early-rrf_core: $(TOP)/3_3_place.odb
 	signoff run $(SIGNOFF_DIR)/rrf_core.toml --early $(TOP)/3_3_place.def
 
 # Floorplan and scan targets of the placed levels
+# Worst setup path out of each pitch stage of the top, on its final routes
+.PHONY: pitch-paths
+pitch-paths: $(TOP)/pitch_paths.txt
+
+$(TOP)/pitch_paths.stamp: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/5_4_eco_shift.spef flow/pitch_paths.tcl flow/rrf_core.tcl $(COMMON)
+
+$(TOP)/pitch_paths.txt: $(TOP)/pitch_paths.stamp
+	$(call layout,rrf_core,pitch_paths,pitch_paths)
+
 check-floorplan: $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
 	$(call floorplan_check,rrf_partition,flow/rrf_partition.tcl)
 	$(call floorplan_check,rrf_core,flow/rrf_core.tcl)

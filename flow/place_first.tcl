@@ -93,19 +93,20 @@ if {[llength $parts] && [info exists pitch_stages]} {
             dict lappend members $index $inst
             incr count
         }
-        puts "$pattern [expr {$first ne "" ? "bits $first-$last " : ""}]: $count registers above [[lindex $parts $index] getName]"
+        puts "$pattern [expr {$first ne "" ? "bits $first-$last " : ""}]: $count registers at pitch position $index"
     }
 
     # One band a partition, at its middle, where its slot SRAM is not
     dict for {index insts} $members {
-        set box [[lindex $parts $index] getBBox]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set below [lindex $parts [expr {int(floor($index))}]]
+        set above [lindex $parts [expr {int(ceil($index))}]]
+        set centre [expr {([[$below getBBox] xMin] + [[$below getBBox] xMax] + [[$above getBBox] xMin] + [[$above getBBox] xMax]) / 4}]
         set half [dbu [expr {$pitch_band / 2}]]
-        set region [odb::dbRegion_create $block pitch_$index]
+        set region [odb::dbRegion_create $block pitch_[string map {. _} $index]]
         $region setRegionType INCLUSIVE
         odb::dbBox_create $region [expr {$centre - $half}] [expr {$strip_bottom + [dbu $block_halo]}] \
             [expr {$centre + $half}] [$core yMax]
-        set group [odb::dbGroup_create $region pitch_$index]
+        set group [odb::dbGroup_create $region pitch_[string map {. _} $index]]
         foreach inst $insts {
             $group addInst $inst
         }

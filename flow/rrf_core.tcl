@@ -69,7 +69,8 @@ set place_density 0.65
 set output_port_buffer sg13g2_buf_8
 set max_wire_length 800
 
-# Pitch stages: registers, and the partition above which they sit. The chain, statistics and
+# Pitch stages: registers, and the partition above which they sit (1.5: over the channel between
+# partitions 1 and 2, where the chain-return channels end in the fitter's entry registers). The chain, statistics and
 # slot-state channels of the outer partitions have two stages, one over each partition on the way
 # to the centre; their flat register bits give the stage. Each partition's stages share a band of
 # the strip's height at its middle.
@@ -102,6 +103,7 @@ set pitch_stages {
     {u_evbuf.g_slot?2?.u_return.* 2}
     {u_evbuf.g_slot?3?.u_return.* 3 0 1}
     {u_evbuf.g_slot?3?.u_return.* 2 2 3}
+    {u_fitter.u_accumulator.entry_* 1.5}
 }
 set read_band 24.0
 

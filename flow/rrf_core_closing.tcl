@@ -30,6 +30,8 @@ set repair_margins {55 20}
 # paths: with 0.3 ns in hand, a 5.8 ns path from the solver's running flag to the divider met by
 # 0.24 ns here and missed by 0.07 ns at sign-off.
 set eco_hold_margin 0.05
+# A second round repairs what the first round's new routes broke
+set eco_rounds 2
 set eco_setup_margin 0.45
 
 # Global routing: capacity kept back on Metal2 for pin access, and diodes sized to 30% under

@@ -14,6 +14,8 @@ set hold_margin 0.1
 # slow corner than this extraction, which took up to 0.37 ns from the routed partition beyond its OCV.
 set repair_margins {50 20}
 set eco_hold_margin 0.05
+# A second round repairs what the first round's new routes broke
+set eco_rounds 2
 set eco_setup_margin 0.45
 
 # Global routing: capacity kept back on Metal2 and Metal3 for pin access, and diodes
