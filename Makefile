@@ -317,7 +317,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_LOG := build/signoff/logs
 SIGNOFF_EARLY_CHECKS := equiv scan-shift bist-netlist route-check xcheck xcheck-selftest xcheck-netlist \
 	xcheck-netlist-selftest bench-random bench-random-selftest bench-faults bench-faults-selftest \
-	build-budget check-floorplan antenna-strict antenna-strict-selftest
+	build-budget check-floorplan antenna-strict antenna-strict-selftest pitch-paths
 SIGNOFF_LATE_CHECKS := flat-timing flat-timing-selftest power-targets power-targets-selftest layout-figures \
 	layout-figures-selftest flat-drop flat-drop-selftest power-reports power-reports-selftest \
 	handoff handoff-selftest handoff-trial handoff-trial-selftest

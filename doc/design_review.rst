@@ -298,3 +298,86 @@ or a missed budget at 4 columns. Five faults were shown.
      - The plan says ``ceil(n / 2)`` cycles a range, names the event, gives
        ``floor(4096 / COLUMNS)`` and puts the last hit in lane 0.
      - Text only.
+
+The outline of release 1.2 (die 4.49 to 1, strip 240 um, partitions with
+two rows of three SRAMs) was reviewed in the same way, from the requirements
+and the changed plan alone. The reader worked the partition's pins against
+the Metal2 and Metal4 tracks, the strip's horizontal tracks beside a slot
+SRAM against the nets that cross it, a pitch stage's wire at the 1,429 um
+pitch at the slow corner (about 4.5 ns of slack with repeaters), the taps
+against the partitions' TopMetal1 straps (no collision, every partition
+fed) and the south rows' drop and current (about 0.5% and 6% of the strap
+limit by estimate), and recomputed the areas, the die-area goals and the
+aspect. Six faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The north VDD TopMetal2 strap is opened at every VSS tap's stub, and
+       only the east tap's opening is bridged, so four taps feed that strap
+       westward only. A resistive model of the strip's grid gave the top's
+       drop 0.67% at the workload's power with the openings as drawn against
+       0.46% with all five bridged, over the top's share of 0.6%.
+     - medium
+     - None in the layout: the sign-off's drop run of the top with its four
+       partitions reads VDD 0.459% and VSS 0.318% (within 0.6%). Bridging
+       all five openings, by ending the VSS TopMetal1 straps under the stubs
+       below the strap, took TopMetal1 tracks at the north edge, and the
+       top's global route then stopped with 1,773 tracks of overflow beside
+       the fitter (run record "Outline at 4.5 to 1"). The grid script bridges
+       each opening where no VSS strap lies under the stub.
+     - Sign-off ``ir`` of the top, and ``make flat-drop`` (the sum within 2%
+       at 1.25 times the workload's power).
+   * - R26
+     - Text: the plan named the taps whose stub crosses a VDD TopMetal1 strap
+       as if they were fixed. The taps stand 1,143.74 um apart against the
+       strip's 65 um strap pitch, so which taps need a bridge changes with
+       the width.
+     - low
+     - The plan states the rule and says which taps the grid script bridged
+       in this layout; the script finds them by query and logs each one.
+     - Grid script log (bridged or left open, at each tap); sign-off
+       ``grid``.
+   * - R27
+     - The south row with the two-port macro is 1,385.23 um wide. At a
+       7.56 um inset on the sides it would stand 0.67 um outside the core, an
+       illegal macro.
+     - medium
+     - None needed: the side inset is 5.28 um, so the row stands 1.9 um
+       inside the 1,389.12 um core. The plan now states both insets.
+     - ``make check-floorplan`` (SRAM rows, keep-outs); sign-off
+       ``placement`` (legal macros).
+   * - R28
+     - The plan's 63.1% did not follow from its own figures (62.06% over the
+       die, 63.6 to 63.8% at the insets it implied).
+     - low
+     - The plan gives the core (1,389.12 by 1,001.70 um) and the placed
+       area (878,469 um2) that the 63.1% is measured from.
+     - ``make check-floorplan``.
+   * - R29
+     - The plan named no layer that crosses the slot SRAMs' Metal4 supply
+       pins, so as written the four slot macros would be unconnected, and
+       the straps that connect them take Metal5 tracks over the macro.
+     - medium
+     - The plan states the top's Metal5 straps over each slot macro (4 um at
+       a 20 um pitch, a fifth of Metal5 there) and counts the tracks they
+       leave.
+     - Sign-off ``grid`` (every supply pin connected) and ``ir``; global
+       route beside the slot SRAMs (run ``outline-4-5``).
+   * - R30
+     - Pins spread evenly along the edge would put about 22 to 30 of them
+       under the partition's TopMetal1 straps, whose via stacks block Metal2
+       and Metal4 there.
+     - low
+     - The pin placer sets the pins near their logic, mostly between x = 600
+       and 950 um, and the plan says so. Pins under a strap leave beside the
+       via stacks.
+     - The partition's detailed route and repair rounds with no violation;
+       sign-off ``routing``.

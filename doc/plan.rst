@@ -646,7 +646,10 @@ logic fills 54% of its free area. A partition at 62% would make the die
 7.44 mm2.
 
 In the top strip each slot macro and its dispatch logic sit above their
-partition, pins facing south. Slot 0 sits at the west end of the die and
+partition, pins facing south. The top's grid crosses each slot macro's
+Metal4 supply pins with Metal5 straps, 4 um wide at a 20 um pitch, which
+take a fifth of Metal5 over the macro and leave it about 226 horizontal
+tracks there. Slot 0 sits at the west end of the die and
 slot 3 at the east end, flush with the core. Slot 1 sits at the west end of
 partition 1 and slot 2 at the east end of partition 2, so that the centre
 of the strip keeps its full height for 2.0 mm. The hit input, the fitter
@@ -681,10 +684,19 @@ overflow at global route, and at 60 um 216, which the detailed router closed
 without a violation. The logic sits in the 672 um above the north row, next
 to the pins.
 
-All 163 partition pins sit on the north edge, on Metal2 and Metal4, spread
-over its full width, on average one every 8.6 um against a track pitch of
-0.48 um. The supply pins are the TopMetal1 straps, 11 a rail (see Power
-grid). The supply taps are at one tenth, three tenths, five tenths, seven
+The partition's core is inset 5.28 um from the die's sides and 7.56 um from
+its south and north edges, which leaves a core of 1,389.12 by 1,001.70 um.
+The south row, 1,385.23 um wide with the two-port macro, stands 1.9 um
+inside it on each side. The placed partition fills 63.1% of the core
+(878,469 um2 of cells and SRAMs).
+
+All 163 partition pins sit on the north edge, on Metal2 and Metal4 tracks
+(0.48 um pitch). The pin placer sets them near the logic that they serve,
+most of them between x = 600 and 950 um, above the centre of the logic and
+the middle of the top's pitch band. Where a pin falls under a TopMetal1
+strap, its wire leaves the edge beside the strap's via stacks; the
+partition routes with no pin-access violation. The supply pins are the
+TopMetal1 straps, 11 a rail (see Power grid). The supply taps are at one tenth, three tenths, five tenths, seven
 tenths and nine tenths of the width, so each tap feeds about one fifth of
 the strip.
 
@@ -718,8 +730,8 @@ partitions drew their current through the channels' straps, and the top's
 drop read 8.5%.
 
 Each VSS tap's stub runs from the inner VSS strap to the north edge across
-the north VDD strap, which is opened 5 um either side of it. At the east
-tap a VDD TopMetal1 strap runs under the stub and would lose its vias to
+the north VDD strap, which is opened 5 um either side of it. In the layout
+of release 1.2, at the east tap a VDD TopMetal1 strap runs under the stub and would lose its vias to
 the north strap there. A TopMetal1 bridge of VDD under the stub joins the
 two ends of the opened strap, with vias on both sides, and takes that
 TopMetal1 strap with it. At the other four taps a VSS TopMetal1 strap lies
