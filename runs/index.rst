@@ -225,6 +225,24 @@ the die. The records below give the paths, causes and fixes.
      - 0
      - 0
      - 1.342 / 7.050
+   * - outline-4-5
+     - partition
+     - GDS in the new outline (two rows of three SRAMs), slack to goals sign-off
+     - +0.188 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 216 at 62%, 555 in the final outline
+     - 0
+     - 1.423
+   * - outline-4-5
+     - top
+     - strip at 62% (196 um): global route; regions in data-flow order: global route; 220 to 265 um: global route or GDS; 240 um: GDS, slack sign-off
+     - +0.048 (sign-off, 240 um)
+     - 0
+     - +0.059 (sign-off, 240 um)
+     - 21,691 at 196 um, 629,136 with regions, 1,450 at 235 um (stopped), 1,493 at 240 um
+     - 0
+     - 7.285
 
 Records
 -------
@@ -254,3 +272,4 @@ Records
    2026-12-24-signoff-4
    2026-12-24-two-lanes
    2026-12-24-signoff-5
+   2026-12-25-outline-4-5
