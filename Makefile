@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tb/bench.mk model/model.mk
 -include tools/equiv.mk
 -include tools/scan.mk
+include tools/mutant_proof.mk
 include checks/gate.mk
 include checks/checks.mk
 
