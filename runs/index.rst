@@ -273,3 +273,4 @@ Records
    2026-12-24-two-lanes
    2026-12-24-signoff-5
    2026-12-25-outline-4-5
+   2026-12-25-mutant-proofs
