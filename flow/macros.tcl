@@ -113,11 +113,12 @@ if {$level eq "rrf_partition"} {
         }
         lassign [size_of $sram] width height
         set box [$part getBBox]
-        # The outer slots go flush with the core's ends: the strip beside them is too narrow for
-        # the grid's Metal1 channel repair
+        # The outer slots go to the core's ends: the strip beside them is too narrow for the grid's
+        # Metal1 channel repair. The east one stands a site inside, since the placer moves a macro
+        # up to 0.42 um east to put its pins on the tracks.
         switch [lindex $slot_sides [lsearch $parts $part]] {
             west {set x [expr {$part eq [lindex $parts 0] ? $core_left : [microns [$box xMin]]}]}
-            east {set x [expr {$part eq [lindex $parts end] ? $core_right - $width : [microns [$box xMax]] - $width}]}
+            east {set x [expr {$part eq [lindex $parts end] ? $core_right - $width - 0.48 : [microns [$box xMax]] - $width}]}
             default {set x [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $width / 2}]}
         }
         place_at $sram $x [expr {$core_top - $height}] $slot_orient
