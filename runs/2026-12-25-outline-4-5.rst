@@ -118,21 +118,35 @@ Pitch stages
 ------------
 
 ``make pitch-paths`` reports the worst setup path out of each stage
-group at the slow corner on the extracted routes. The tightest stage is the
-statistics of partition 0 into the AHB registers. The tightest path into
-the fitter is the end of partition 2's chain-return channel.
+group at the slow corner on the extracted routes. In the released layout
+(run ``signoff-6``) the tightest stage is the statistics of partition 0
+into the AHB registers, and the tightest path into the fitter is the end of
+partition 3's chain-return channel. Wire is the distance between the two
+registers.
 
 .. code-block:: text
 
-   group                           partition  slack    wire_um
-   g_stats?0?.u_stage.* 34-67      u_part1    0.830    992      to u_regs.pairs_sum_q[13]
-   u_chan2.g_stage?0?.*            u_part2    1.064    690      to u_fitter.u_accumulator.entry_*
-   u_chan0.g_stage?1?.*            u_part1    1.316    926      to u_fitter.u_accumulator.entry_*
-   u_config_west.*                 u_part0    4.141    1837     to u_part0/cfg_*
-   worst: 0.314 ns in u_fitter.u_accumulator.entry_*, inside the accumulator (entry_u[0] to square_r[20])
+   group                         over       slack ns  wire um  endpoint
+   g_stats?0?.u_stage.* 34-67    u_part1    0.660     1,079    u_regs.anchors_sum_q[10]
+   g_stats?1?.u_stage.*          u_part1    0.800     1,225    u_regs.pairs_sum_q[8]
+   g_stats?2?.u_stage.*          u_part2    1.006       564    u_regs.pairs_sum_q[13]
+   u_chan3.g_stage?1?.*          u_part2    1.261       825    u_fitter.u_accumulator.entry_u[9]
+   worst of the report: 0.519 ns inside the accumulator, entry_v[0] to square_uv[20] (2,095 um)
+
+The east slot SRAM
+------------------
+
+The route check in CI then failed the top: the placer had moved the east
+slot SRAM 0.42 um east to put its pins on the tracks, and its edge stood
+past the core's. It now stands one site inside. The top was laid out
+again: 1,761 tracks of overflow at global route, no router violation, and
+the flow read +0.331 ns and +0.104 ns after one repair round. This is the
+layout of release 1.2 (run ``signoff-6``).
 
 Sign-off on the chosen layouts
 ------------------------------
+
+These partial runs read the top before the east slot moved.
 
 .. code-block:: text
 
