@@ -6,19 +6,19 @@ in hit events at 155 MHz. It sits as a strip between the hit-collection
 block to its north and the trigger-decision block to its south, takes its
 configuration over AHB-Lite and is tested through an IEEE 1149.1 TAP. The
 ports, registers and protocols are in the interface specification, and each
-figure below names the run that gave it. Release 1.1 is built from the
-layouts of commit ``32299c8`` (run ``signoff-5``), and both levels give
+figure below names the run that gave it. Release 1.2 is built from the
+layouts of commit ``2bf28bd`` (run ``signoff-6``), and both levels give
 SIGNOFF PASS. The items that stay open are listed at the end.
 
 Outline
 -------
 
-The block is a rectangle of 5,359.68 by 1,315.44 um (7.050 mm2), with its
+The block is a rectangle of 5,718.72 by 1,273.86 um (7.285 mm2), with its
 origin at the south-west corner. Place it unrotated (R0): the hit, clock,
 reset and AHB pins then face the hit-collection block on the north edge,
 the ring-record pins face the trigger-decision block on the south edge,
 and the TAP and scan pins sit on the west edge. Its four partitions lie
-along the south side and its own logic in a 275 um strip along the north
+along the south side and its own logic in a 240 um strip along the north
 edge, as the floorplan picture on the project's front page shows.
 
 The block routes signals on Metal2 to TopMetal1 and carries its own
@@ -41,20 +41,20 @@ with a load of 10 fF (20 fF on the AHB outputs).
 =====================================  =====  ======================  ======  ==========================================
 Pins                                   Edge   Place (um)              Layers  Budget
 =====================================  =====  ======================  ======  ==========================================
-``hit_*`` (35)                         north  x = 2,412.5 to 2,785.9  M2, M4  2.6 ns of 6.45 ns, both ways
-``clk``                                north  x = 2,819.5             M2      clock
-``rst_n``                              north  x = 2,893.4             M4      asynchronous, wire within 6.45 ns
-``ahb_*`` (85)                         north  x = 2,948.2 to 3,536.6  M2, M4  3.5 ns of 6.45 ns, both ways
-``ring_*`` (66)                        south  x = 2,632.3 to 2,663.0  M2, M4  2.9 ns of 6.45 ns, both ways
-``scan_in``, ``scan_out`` (40)         west   y = 1,053.4 to 1,191.1  M3, M5  16 ns of 40 ns in shift, wire within 6.45 ns in func
-``scan_en``                            west   y = 1,096.2             M5      16 ns of 40 ns in shift, held at 0 in func
-``tck``                                west   y = 1,193.6             M5      clock
-``tms``, ``tdi``, ``tdo``, ``tdo_oe``  west   y = 1,192.0 to 1,192.8  M3, M5  20 ns of 50 ns, both ways
-``trst_n``                             west   y = 1,193.6             M3      asynchronous, wire within 6.45 ns
+``hit_*`` (35)                         north  x = 2,573.8 to 2,973.1  M2, M4  2.6 ns of 6.45 ns, both ways
+``clk``                                north  x = 2,974.1             M2      clock
+``rst_n``                              north  x = 3,031.7             M2      asynchronous, wire within 6.45 ns
+``ahb_*`` (86)                         north  x = 3,145.9 to 3,773.8  M2, M4  3.5 ns of 6.45 ns, both ways
+``ring_*`` (66)                        south  x = 2,808.0 to 2,910.7  M2, M4  2.9 ns of 6.45 ns, both ways
+``scan_in``, ``scan_out`` (40)         west   y = 1,044.1 to 1,164.2  M3, M5  16 ns of 40 ns in shift, wire within 6.45 ns in func
+``scan_en``                            west   y = 1,103.8             M3      16 ns of 40 ns in shift, held at 0 in func
+``tck``                                west   y = 1,196.2             M3      clock
+``tms``, ``tdi``, ``tdo``, ``tdo_oe``  west   y = 1,170.1 to 1,183.6  M3      20 ns of 50 ns, both ways
+``trst_n``                             west   y = 1,200.4             M3      asynchronous, wire within 6.45 ns
 =====================================  =====  ======================  ======  ==========================================
 
 The exact shapes are in the LEF abstract, which agrees with the GDS pin for
-pin (run ``handoff-trial``). Twenty input bits are never read: ``ahb_htrans[0]``,
+pin (run ``signoff-6``, ``make handoff-trial``). Twenty input bits are never read: ``ahb_htrans[0]``,
 ``ahb_hwdata[31:16]`` and ``hit_data[30:28]``. Tie or drive them as you like.
 
 Supply
@@ -62,24 +62,24 @@ Supply
 
 VDD and VSS enter at five TopMetal2 taps each on the north edge, where the
 chip's TopMetal2 trunks must end. Each tap is a 20 by 20 um square whose
-north side lies on the die edge. The centres are at y = 1,305.44 um and:
+north side lies on the die edge. The centres are at y = 1,263.86 um and:
 
 ====  =========================================  ===================================================
 Net   Tap centres, x (um)                        Current at 1.25 times (mA), west to east
 ====  =========================================  ===================================================
-VDD   535.97, 1,607.91, 2,679.84, 3,751.78,      44.9, 38.6, 46.7, 39.0, 47.7 (216.8 in all)
-      4,823.71
-VSS   575.97, 1,647.91, 2,719.84, 3,791.78,      42.4, 44.8, 43.7, 43.3, 42.6 (216.8 in all)
-      4,863.71
+VDD   571.87, 1,715.62, 2,859.36, 4,003.11,      39.7, 38.4, 39.8, 49.9, 50.8 (218.6 in all)
+      5,146.85
+VSS   611.87, 1,755.62, 2,899.36, 4,043.11,      45.5, 46.0, 45.0, 38.2, 43.9 (218.6 in all)
+      5,186.85
 ====  =========================================  ===================================================
 
 The currents come from the top's drop analysis with the four partitions'
-power counted, at 1.25 times the peak workload's 208.1 mW (run
-``signoff-5``, ``make power-targets``). Size each trunk for its tap's
+power counted, at 1.25 times the peak workload's 209.9 mW (run
+``signoff-6``, ``make power-targets``). Size each trunk for its tap's
 current and the drop you allow up to the tap.
 
-Inside the block the drop from the taps is 0.925% on VDD and 0.917% on VSS at 1.25 times the
-power (run ``signoff-5``, ``make flat-drop``), against a budget of 2%. The
+Inside the block the drop from the taps is 1.008% on VDD and 0.815% on VSS at 1.25 times the
+power (run ``signoff-6``, ``make flat-drop``), against a budget of 2%. The
 drop in your trunks up to the taps comes on top.
 
 Clocks
@@ -102,8 +102,8 @@ fast    0.598 to 0.967      0.199 to 0.209
 
 The earliest ``clk`` sinks are inside the partitions' SRAMs, which are
 clocked ahead of their registers on purpose. With ``clk`` driven by an
-``sg13g2_buf_4``, the mean arrival at the top's registers is 2.083 ns at
-the slow corner and 0.913 ns at fast (run ``signoff-5``,
+``sg13g2_buf_4``, the mean arrival at the top's registers is 2.093 ns at
+the slow corner and 0.900 ns at fast (run ``signoff-6``,
 ``make layout-figures``). The port budgets count from this mean. Your tree must
 therefore clock the registers that talk to the block's ports (in the
 hit-collection block, the trigger-decision block and the AHB fabric) at
@@ -166,7 +166,7 @@ flops each. Chains ``4k`` to ``4k+3`` run through partition *k* and hold
 ``clk`` (40 ns, the period that ``shift`` was signed off at). Out of test
 mode ``scan_en`` has no effect. The memories are disabled while scan
 shifts. Every chain shifted end to end on the final netlists (``make
-scan-shift``, run ``signoff-5``). No test patterns come with this release.
+scan-shift``, run ``signoff-6``). No test patterns come with this release.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -199,7 +199,7 @@ all others                   256 by 32         0x0C49622D
 
 The reference model computes these values from the March sequence and the
 MISR. The final netlists gave all 28 through the TAP, with ``done`` seen
-after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-5``).
+after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-6``).
 When BIST ends, the block returns to normal operation through its own
 reset. Done, fail and the signatures hold until the next reset or start.
 
@@ -237,16 +237,12 @@ File (``rrf_core``)                Size       Contents
 The partition's folder holds the same set for ``rrf_partition``. To time
 the block flat, read ``rrf_core.v`` with the kit's cell and SRAM Liberty
 and the partition's Liberty of the same corner and mode, then the top's
-SPEF and SDC. The partition timed alone from its own files gives the
-sign-off's figures to 2 ps at every endpoint, and the top gives the worst
-slack of each path group to 6 ps at every corner but one (run
-``signoff-5``, ``make handoff-trial``). Single endpoints through the partitions' pins differ by
-up to 0.153 ns at the slow corner and 0.073 ns at the fast one, because the
-partition's hand-off view is written from its final layout with each
-corner's parasitics, where the top's sign-off read the layout flow's view
-with nominal ones. The scan outputs in ``func`` at the slow corner differ
-most as a group (+0.304 ns against +0.394 ns) and still meet their budget,
-and the worst hold is +0.079 ns.
+SPEF and SDC. The top's layout and sign-off read the partition's views
+written with each corner's parasitics, from the same extraction as the
+partition's hand-off views. Timed from its own hand-off files, the top
+gives the sign-off's worst slack of each path group to 1 ps at every mode
+and corner, and every endpoint to 8 ps (run ``signoff-6``, ``make
+handoff-trial``), and its LEF and GDS pins agree.
 
 The timing models stand for the whole block at one corner and mode, with
 ``clk`` and ``tck`` as clocks. They leave out the exceptions that name a
@@ -261,12 +257,20 @@ port budgets count from.
 Open items
 ----------
 
-These stand open at release 1.1, each with its figure in the project's
-pending list (run ``signoff-5``):
+These stand open at release 1.2, each listed in the project's pending
+list. The first figure is from ``make flat-timing``, the others from
+``make check-floorplan``, all in run ``signoff-6``:
 
-* The strip's logic uses 50.4% of its area against the planned 62%, and the
-  die is 4.07 to 1 against about 4.5 to 1, because the strip did not route
-  lower.
-* Each partition's cells and SRAMs fill 67.4% of its core against the
-  planned start at 62%, because the builder's second candidate lane was
-  added after the outline was frozen.
+* Flat timing of the block with its four partitions misses setup in
+  ``func`` at the slow corner by 0.771 ns, on the wire from ``scan_in[18]``
+  to a scan flop in partition 3. In ``func`` the scan inputs carry nothing
+  and are bounded to one clock period like an asynchronous pin. Each
+  level's own sign-off passes its part of the path, and ``shift`` passes
+  with +4.379 ns. Hold ``scan_in`` steady in the functional mode.
+
+* The strip's logic uses 55.1% of its area against the planned 62%,
+  because the strip must be 240 um high to route. At 62% it would be
+  196 um, and global routing overflowed beside the slot SRAMs.
+* Each partition's cells and SRAMs fill 63.1% of its core against the
+  planned start at 62%. Once the strip is 240 um, the top's die-area goal
+  of 7.3 mm2 leaves the partition 1,016.82 um of height.

@@ -613,7 +613,7 @@ areas of run ``signoff-5``.
 Region              Place                                       Size
 ==================  ==========================================  ===========================================
 die                 origin at the south-west corner             5,718.72 by 1,273.86 um (7.285 mm2), 4.49 to 1
-top strip           north edge, full width                      240 um high, logic at 54% of its free area
+top strip           north edge, full width                      240 um high, logic at 55% of its free area
 partitions 0 to 3   below the strip, x = 15.36, 1,444.80,       1,399.68 by 1,016.82 um each, 63.1%
                     2,874.24 and 4,303.68 um, y = 15 um
 channels            between partitions                          29.76 um
@@ -642,7 +642,7 @@ tracks over, and 240 um routed with no violation (run record "Outline at
 4.5 to 1"). The strip is therefore 240 um. The top's die-area goal of
 7,300,000 um2 then leaves 1,276 um of height at this width, so the
 partitions take 1,016.82 um and fill 63.1% of their cores, and the strip's
-logic fills 54% of its free area. A partition at 62% would make the die
+logic fills 55% of its free area (55.1% in run ``signoff-6``). A partition at 62% would make the die
 7.44 mm2.
 
 In the top strip each slot macro and its dispatch logic sit above their

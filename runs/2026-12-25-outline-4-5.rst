@@ -92,7 +92,7 @@ goal, 7,300,000 um2 at a width of 5,718.72 um, then leaves 1,276 um of
 height. So the partitions take 1,016.82 um and fill 63.1% of their cores,
 and the die is 5,718.72 by 1,273.86 um, 4.49 to 1. At 62% the partitions
 would make the die 7.44 mm2. The strip's logic fills 54.2% of its free
-area. Both utilizations are listed in ``signoff/pending``.
+area (55.1% in the released layout, run ``signoff-6``). Both utilizations are listed in ``signoff/pending``.
 
 Two later trials showed how close to the edge 240 um is. Bridging all five
 openings of the north VDD strap (review R25) took TopMetal1 tracks at the

@@ -243,6 +243,15 @@ the die. The records below give the paths, causes and fixes.
      - 21,691 at 196 um, 629,136 with regions, 1,450 at 235 um (stopped), 1,493 at 240 um
      - 0
      - 7.285
+   * - signoff-6
+     - both
+     - full sign-off at ``2bf28bd``, SIGNOFF PASS at both levels, flat timing misses
+     - +0.188 / +0.042 (flat -0.771)
+     - 0 (flat -0.975)
+     - +0.084 / +0.083
+     - 555 / 1,761
+     - 0
+     - 1.423 / 7.285
 
 Records
 -------
@@ -274,3 +283,4 @@ Records
    2026-12-24-signoff-5
    2026-12-25-outline-4-5
    2026-12-25-mutant-proofs
+   2026-12-25-signoff-6
