@@ -125,8 +125,9 @@ running, then release them. After ``rst_n`` rises, the AHB slave takes
 transfers within 5 cycles and ``hit_ready`` rises within 9. The AHB
 response registers have no reset. They take a defined value at the first
 rising edge of ``clk``, and the fabric must start no transfer before that
-edge. Five ``tck`` cycles with ``tms`` high reset the TAP as well as
-``trst_n`` does.
+edge. Five ``tck`` cycles with ``tms`` high reach Test-Logic-Reset, which
+selects ``IDCODE`` but keeps the test-mode bit, the start bit and the
+signature selection, which ``trst_n`` clears.
 
 ``rst_n`` alone clears the functional logic, drops events in flight and
 aborts BIST, and leaves the TAP and the test-mode bit alone. ``trst_n``
@@ -139,15 +140,17 @@ Test access
 
 The TAP has a 4-bit instruction register. Test-Logic-Reset selects
 ``IDCODE``, which reads 0x1A5E1001. Its manufacturer field holds no JEDEC
-code, and the interface specification leaves it to the integrator. ``tdo``
-changes on the falling edge of ``tck``, and ``tdo_oe`` is high while it
-carries data.
+code, and the interface specification leaves it to the integrator. The TAP
+samples ``tms`` and ``tdi`` on the rising edge of ``tck`` and updates its
+registers on the falling edge, in Update-DR, Update-IR and
+Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``, and
+``tdo_oe`` is high while it carries data.
 
 =====  ===============  =======  ===========================================
 IR     Instruction      DR bits  Use
 =====  ===============  =======  ===========================================
 0001   ``IDCODE``       32       identification
-0010   ``TEST_MODE``    1        test-mode bit, set at Update-DR, cleared by ``trst_n`` only
+0010   ``TEST_MODE``    1        test-mode bit, takes the written bit at Update-DR, cleared by ``trst_n``
 0011   ``BIST_START``   1        start bit
 0100   ``BIST_STATUS``  3        ``{sig_ready, fail, done}``, bit 0 first
 0101   ``SIG_SELECT``   5        signature number 0 to 27, which starts its copy
@@ -178,7 +181,8 @@ Run BIST from the TAP with ``clk`` running and ``rst_n`` high:
    that was never seen low does not start BIST.
 2. Load ``BIST_STATUS`` and read it until ``done`` (bit 0) is 1. BIST
    takes about 2,600 ``clk`` cycles, and the block refuses hits and AHB
-   transfers while it runs.
+   transfers while it runs. The interface specification (section Test
+   access port) gives the cycles from the start to the first refusal.
 3. Read ``fail`` (bit 1). It must be 0.
 4. For each signature number from 0 to 27, load ``SIG_SELECT`` and write
    the number, load ``BIST_STATUS`` and read it until ``sig_ready`` (bit 2)

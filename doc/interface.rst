@@ -51,10 +51,10 @@ A hit word is ``{spare[3:0], t[7:0], y[9:0], x[9:0]}`` (bits 31:28, 27:20,
 ``hit_last``. Spare bits 30:28 are ignored. Bit 31 marks a word that
 carries no hit:
 
-* an event of one marker word with ``hit_last`` is an *empty event*; it
-  passes through the core and gives one no-ring record;
-* a marker word without ``hit_last``, or one after hits, is accepted and
-  ignored (an event may end with a marker word).
+* an event of marker words only is an *empty event*; it passes through
+  the core and gives one no-ring record;
+* a marker word in an event that holds hits is accepted and ignored (an
+  event may begin or end with a marker word).
 
 An event holds 1 to 256 hits. Hits beyond the 256th are accepted and
 dropped; ``hit_last`` on such a word still ends the event. The event is
@@ -63,9 +63,10 @@ flagged as capped, and each dropped hit is counted in ``HITS_DROPPED``.
 ``hit_ready`` is registered. It is low while the core is in reset or runs
 BIST, while ``CTRL.enable`` is 0, while the next slot in turn still holds
 an event, and between events while a configuration commit completes (see
-Changing the configuration). The core numbers events 0, 1, 2 and so on
-from reset, as they are taken; the number's low 8 bits travel in the
-records.
+Changing the configuration). ``hit_ready`` follows a ``CTRL.enable`` write
+from the second cycle after its data phase. The core numbers events 0, 1,
+2 and so on from reset, as they are taken; the number's low 8 bits travel
+in the records.
 
 Ring records
 ------------
@@ -75,7 +76,7 @@ Bits     Field        Meaning
 =======  ===========  ==========================================================
 63       ``eoe``      last record of the event
 62       ``no_ring``  the event has no ring; every field below 62 but ``capped`` and ``event`` is 0
-61       ``capped``   on the event's last record: the event hit a cap: more than 256 hits, the pair cap, the segment cap or the generation clamp
+61       ``capped``   set only on the event's last record, when the event hit a cap (more than 256 hits, the pair cap, the segment cap or the generation clamp)
 60       ``sat``      ``r2`` was held at 65,535
 59:52    ``event``    event number, low 8 bits
 51:44    ``hits``     hits in the ring's chain, held at 255
@@ -130,7 +131,7 @@ Offset   Name               Acc   Reset       Fields
 0x00C    ``TIME_WIN``       RW    0xFF        [7:0] largest time difference of a pair, staged
 0x010    ``CURV``           RW    0x0601      [4:0] curv_min, [12:8] curv_max (direction codes, 11.25 degrees), staged
 0x014    ``GEN``            RW    0x0604      [2:0] gen_limit, [15:8] min_hits (values below 3 act as 3), staged
-0x018    ``STATUS``         RO    0           [3:0] partition busy, [7:4] slot holds an event, [8] commit pending
+0x018    ``STATUS``         RO    0           [3:0] partition busy, [7:4] slot holds an event, set from the second cycle after the event's ``hit_last`` word is taken, [8] commit pending
 0x020    ``EVENTS_IN``      RO    0           events taken at the hit input
 0x024    ``EVENTS_OUT``     RO    0           records with ``eoe`` sent
 0x028    ``RINGS_OUT``      RO    0           ring records sent (``no_ring`` clear)
@@ -139,14 +140,20 @@ Offset   Name               Acc   Reset       Fields
 0x034    ``ANCHORS_DROP``   RO    0           anchors dropped at the pair cap, summed
 0x038    ``PAIRS_DROP``     RO    0           accepted tests dropped at the segment cap, summed
 0x03C    ``CHAINS_DROP``    RO    0           chains dropped: open, short or failed fit
-0x040    ``CYCLES0``        RO    0           [11:0] cycles of partition 0's last event
+0x040    ``CYCLES0``        RO    0           [11:0] cycles of partition 0's last event, held at 4,095
 0x044    ``CYCLES1``        RO    0           the same for partition 1
 0x048    ``CYCLES2``        RO    0           the same for partition 2
 0x04C    ``CYCLES3``        RO    0           the same for partition 3
 =======  =================  ====  ==========  ===============================================
 
-Counters are 32 bits, wrap, and are cleared only by reset. A read in the
-data phase of a write to the same register returns the new value.
+Counters are 32 bits, wrap, and are cleared only by reset. ``EVENTS_IN``
+counts an event from the second cycle after its ``hit_last`` word is taken,
+``HITS_DROPPED`` a hit from the second cycle after it is taken, and
+``EVENTS_OUT``, ``RINGS_OUT`` and ``EVENTS_CAPPED`` a record from the
+second cycle after it is sent. ``ANCHORS_DROP``, ``PAIRS_DROP`` and
+``CHAINS_DROP`` include an event by the cycle in which its end-of-event
+record is sent. Reserved bits read 0 and ignore writes. A read in the data
+phase of a write to the same register returns the new value.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,10 +192,11 @@ c + 2       partitions 0 and 3 have the new values
 c + 3       ``hit_ready`` can rise
 ==========  ==============================================================
 
-Every event whose first word is taken in cycle w + 1 or earlier therefore
-runs with the old configuration, and every later event with the new one,
-in event order. Events in flight are never disturbed, because the copy
-waits until the core is empty. A commit written while the core is empty
+A staged write whose data phase is cycle *c* misses the copy and stays
+staged. Every event whose first word is taken in cycle w + 1 or earlier
+therefore runs with the old configuration, and every later event with the
+new one, in event order. Events in flight are never disturbed, because the
+copy waits until the core is empty. A commit written while the core is empty
 and the hit input is open completes in cycle w + 2, and ``hit_ready`` can
 rise again in cycle w + 5. If ``CTRL.enable`` has closed the hit input
 between events, the commit completes in cycle w + 1. If it closes the input
@@ -202,18 +210,23 @@ So does BIST, because it holds the register block in reset while it runs.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1. ``trst_n`` or five ``tck`` cycles with ``tms``
-high reach Test-Logic-Reset, which selects ``IDCODE``. ``tdo`` is driven
-from a register on the falling edge of ``tck``.
+The TAP follows IEEE 1149.1. It samples ``tms`` and ``tdi`` on the rising
+edge of ``tck``, and every update takes the falling edge: a data register
+in Update-DR, the instruction in Update-IR and the return to ``IDCODE`` in
+Test-Logic-Reset. ``tdo`` is driven from a register on the falling edge of
+``tck``. ``trst_n`` or five ``tck`` cycles with ``tms`` high reach
+Test-Logic-Reset. Reached through ``tms``, Test-Logic-Reset selects
+``IDCODE`` and keeps the test-mode bit, the start bit and the signature
+selection. ``trst_n`` clears them as well.
 
 =====  ===============  =======  ===============================================
 IR     Instruction      DR bits  Data register
 =====  ===============  =======  ===============================================
 0001   ``IDCODE``       32       0x1A5E1001 (the manufacturer field is left for the integrator)
-0010   ``TEST_MODE``    1        test-mode bit, set at Update-DR; reset by ``trst_n`` only
-0011   ``BIST_START``   1        start bit, set at Update-DR
+0010   ``TEST_MODE``    1        test-mode bit, takes the written bit at Update-DR, cleared by ``trst_n``
+0011   ``BIST_START``   1        start bit, takes the written bit at Update-DR
 0100   ``BIST_STATUS``  3        captured ``{sig_ready, fail, done}``, bit 0 shifted first
-0101   ``SIG_SELECT``   5        signature number, 0 to 27; Update-DR starts the copy and clears ready
+0101   ``SIG_SELECT``   5        signature number, 0 to 27 (numbers 28 to 31 read 0); every Update-DR clears sig_ready and requests a copy, and sig_ready rises only when the copy of the latest number is done
 0110   ``SIG_DATA``     32       captured holding register, bit 0 shifted first
 1111   ``BYPASS``       1        bypass
 other  ``BYPASS``       1        bypass
@@ -223,6 +236,20 @@ BIST sequence from the test program: write ``BIST_START`` with 0, then with
 1; poll ``BIST_STATUS`` until done is 1; read fail; for each signature,
 write ``SIG_SELECT`` and poll until sig_ready is 1, then read ``SIG_DATA``.
 BIST takes about 2,600 ``clk`` cycles; a signature copy takes at most 64.
+
+When a start is taken, ``hit_ready`` is low and the AHB slave answers ERROR
+from these cycles of ``clk`` after the falling edge of ``tck`` in Update-DR
+of ``BIST_START``:
+[[FIGURE: clk cycles from the falling tck edge in Update-DR of BIST_START to hit_ready low]]
+for ``hit_ready`` and
+[[FIGURE: clk cycles from the falling tck edge in Update-DR of BIST_START to the AHB ERROR]]
+for the AHB slave. A selection written while BIST runs is copied when BIST
+is done. A start bit written 0 and then 1 while BIST runs starts another
+BIST when the first ends.
+
+Before the first BIST, ``BIST_STATUS`` reads done 0, fail 0 and sig_ready 1,
+and ``SIG_DATA`` reads 0. After ``rst_n``, done, fail and ``SIG_DATA`` read
+0, and sig_ready reads [[FIGURE: sig_ready reading after rst_n]].
 
 Resets
 ------
@@ -258,4 +285,5 @@ Scan and test mode
 In test mode ``scan_en`` selects shift on all 20 chains; out of test mode
 it has no effect. Chains 0 to 3 run through the top and chains ``4k`` to
 ``4k+3`` through partition *k*, each from ``scan_in[i]`` to ``scan_out[i]``.
-While scan shifts, the memories are disabled.
+While scan shifts, the memories are disabled. The chains are inserted after
+placement, and in the RTL ``scan_out`` is 0.

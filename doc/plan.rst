@@ -299,7 +299,8 @@ COLUMNS)`` range cycles in the whole event. Anchor cycles are not counted. Befor
 each group and before each range cycle it checks the count; when the
 count has reached ``PAIR_CYCLES``, the build ends, and the hits from the
 first anchor of the current group onwards (``N - g*COLUMNS``) are counted as
-dropped anchors. The event is flagged. The ranges test at most 8,192 pairs
+dropped anchors, and the current group's tail is still counted in T. The
+event is flagged. The ranges test at most 8,192 pairs
 in their 1,024 cycles, and the anchor cycles at most
 ``COLUMNS*(COLUMNS-1)/2`` more in each group.
 
@@ -379,6 +380,18 @@ some other surviving entry *p* at *h* gives a turn in the window. The claim
 carries the length ``g + 1`` and the claimer *h*. Claims come one a cycle
 for the whole partition, in hit order, because the two lane pairs are one
 cycle apart.
+
+With ``curv_min`` of 1 or more, rings of more than 32 hits are not found,
+because the turns once round a ring add up to 32 direction codes. A chain
+that winds round *w* times holds at most 32\ *w* hits (case
+``divide`` closes chains of 96 hits that wind three times round). A
+``curv_min`` of 0 or less sets no such bound, but a hit whose turn lies in
+the window both ways round (a turn of 0, and with a negative ``curv_min``
+every turn up to ``-curv_min`` in size) claims the partner in its lowest
+slot, which depends on the order in which the builder accepted its pairs.
+A ring with such hits is found whole only when each of them happens to
+claim the same way round as the others. Rings of more than 32 hits, which
+need turns of 0, are therefore seldom found whole.
 
 Owner table
 ~~~~~~~~~~~
@@ -575,8 +588,10 @@ Only the done bit and the signature-ready bit cross to ``tck``, each
 through a synchronizer; fail and the signatures are static before done
 rises, and done qualifies their capture. The TAP selects one signature at a
 time. The selected engine's MISR is shifted serially along the strip into a
-32-bit holding register at the west end, and the ready bit rises when it is
-complete. No wide bus runs along the strip.
+32-bit holding register at the west end. The ready bit falls at every
+selection and rises only when the copy of the latest one is complete. No
+wide bus runs along the strip. The ``tck`` side stops reporting done and
+ready no later than ``rst_n`` clears them in the ``clk`` domain.
 
 Signature numbers: 0 to 3 are the event-buffer slots; ``4 + 6*k + m`` is
 macro *m* of partition *k*, with m = 0 the coordinate macro, 1 the owner
@@ -595,8 +610,9 @@ as a buffered net with no register, timed in ``shift``, where 24 ns remain
 after the 16 ns input delay. Scan data between the west pins and the
 partitions is not registered either.
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register; its
-instructions are listed in the interface specification. The core has no
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and updates
+its registers on the falling edge of ``tck``. Its instructions are listed
+in the interface specification. The core has no
 boundary-scan register, because it has no pads. The test logic follows the
 lecture notes on combinational testability and scan design (scan design
 rules), the ASIC Test slides (memory BIST, LFSR and MISR compression) and
