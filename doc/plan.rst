@@ -7,7 +7,7 @@ the hit-collection block to its north, finds closed chains of hits in four
 identical ring-finder partitions, fits a circle to each chain in one shared
 fitter, and sends 64-bit ring records to the trigger-decision block to its
 south. This document is the specification. What is seen at the ports and
-registers is in the interface specification (``doc/interface.rst``), and the
+registers is in the interface specification, and the
 bit-exact reference model in ``model/`` follows both.
 
 Levels
