@@ -3,12 +3,14 @@
 module rrf_bist_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_async,
   input  logic        tck,
   input  logic        start,
   input  logic [4:0]  sig_select,
   input  logic        sig_request,
+  output logic        tck_rst_n,
   output logic        tck_done,
-  output logic        tck_sig_ready,
+  output logic        tck_sig_ack,
   output logic        fail,
   output logic [31:0] sig_data,
   output logic        bist_run,
@@ -221,8 +223,19 @@ module rrf_bist_control (
     .q     ({done_sync, ack_sync})
   );
 
+  // Take rst_n into tck as a reset of its own. It falls straight from the
+  // pin, cycles before rst_n clears done, fail and the holding register
+  // here, so the TAP stops reporting them first even with tck stopped. It
+  // rises two tck cycles after rst_n, when those stages show the cleared
+  // done and acknowledge.
+  rrf_reset_sync u_tck_reset (
+    .clk         (tck),
+    .rst_n_async (rst_n_async),
+    .rst_n_sync  (tck_rst_n)
+  );
+
   assign tck_done      = done_sync;
-  assign tck_sig_ready = (ack_sync == sig_request);
+  assign tck_sig_ack   = ack_sync;
   assign fail          = fail_q;
   assign sig_data      = holding_q;
   assign bist_run      = run_q;

@@ -97,8 +97,9 @@ module rrf_core
   logic        tap_start;
   logic [4:0]  tap_sig_select;
   logic        tap_sig_request;
+  logic        tck_rst_n;
   logic        tck_done;
-  logic        tck_sig_ready;
+  logic        tck_sig_ack;
   logic        bist_fail;
   logic [31:0] sig_data;
 
@@ -113,9 +114,10 @@ module rrf_core
     .bist_start  (tap_start),
     .sig_select  (tap_sig_select),
     .sig_request (tap_sig_request),
+    .core_rst_n  (tck_rst_n),
     .bist_done   (tck_done),
     .bist_fail   (bist_fail),
-    .sig_ready   (tck_sig_ready),
+    .sig_ack     (tck_sig_ack),
     .sig_data    (sig_data)
   );
 
@@ -168,12 +170,14 @@ module rrf_core
   rrf_bist_control u_bist (
     .clk           (clk),
     .rst_n         (top_rst_q),
+    .rst_n_async   (rst_n),
     .tck           (tck),
     .start         (tap_start),
     .sig_select    (tap_sig_select),
     .sig_request   (tap_sig_request),
+    .tck_rst_n     (tck_rst_n),
     .tck_done      (tck_done),
-    .tck_sig_ready (tck_sig_ready),
+    .tck_sig_ack   (tck_sig_ack),
     .fail          (bist_fail),
     .sig_data      (sig_data),
     .bist_run      (bist_run),

@@ -13,9 +13,10 @@ module rrf_tap
   output logic        bist_start,
   output logic [4:0]  sig_select,
   output logic        sig_request,
+  input  logic        core_rst_n,
   input  logic        bist_done,
   input  logic        bist_fail,
-  input  logic        sig_ready,
+  input  logic        sig_ack,
   input  logic [31:0] sig_data
 );
 
@@ -56,8 +57,16 @@ module rrf_tap
   logic [31:0] dr_shifted;
   logic        test_mode_q;
   logic        start_q;
+  logic        start_write;
+  logic        start_wait_q;
+  logic        done_seen;
   logic [4:0]  select_q;
+  logic        select_write;
+  logic        copy_idle;
+  logic        sig_ready;
   logic        request_q;
+  logic        repeat_q;
+  logic [4:0]  copy_select_q;
   logic        tdo_q;
   logic        tdo_oe_q;
 
@@ -92,30 +101,41 @@ module rrf_tap
     end
   end
 
-  // instruction register
+  // instruction shift register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= 4'b0001;
-      ir_q       <= IR_IDCODE;
-    end else begin
-      case (state_q)
-        TEST_LOGIC_RESET: ir_q <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= 4'b0001;
-        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        ir_q <= ir_shift_q;
-        default:          ;
-      endcase
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= 4'b0001;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
+
+  // update the instruction on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
     end
   end
 
   // Capture fail and the signature only when done and ready say they are
-  // static; both cross from clk without a synchronizer.
+  // static, because both cross from clk without a synchronizer. The core
+  // reset drops done and ready at once, while fail keeps the synchronized
+  // done alone as its qualifier. A capture that still sees done then sees
+  // the fail that came with it, since rst_n clears fail cycles later.
+  assign done_seen = bist_done & ~start_wait_q;
+
   always_comb begin
     case (ir_q)
       IR_IDCODE:      dr_capture = IDCODE;
       IR_TEST_MODE:   dr_capture = {31'b0, test_mode_q};
       IR_BIST_START:  dr_capture = {31'b0, start_q};
-      IR_BIST_STATUS: dr_capture = {29'b0, sig_ready, bist_fail & bist_done, bist_done};
+      IR_BIST_STATUS: dr_capture = {29'b0, sig_ready, bist_fail & done_seen, done_seen & core_rst_n};
       IR_SIG_SELECT:  dr_capture = {27'b0, select_q};
       IR_SIG_DATA:    dr_capture = sig_ready ? sig_data : 32'b0;
       default:        dr_capture = 32'b0;
@@ -143,23 +163,59 @@ module rrf_tap
     end
   end
 
-  // update the test bits
-  always_ff @(posedge tck or negedge trst_n) begin
+  // update the test bits on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode_q <= 1'b0;
       start_q     <= 1'b0;
       select_q    <= '0;
-      request_q   <= 1'b0;
     end else if (state_q == UPDATE_DR) begin
       case (ir_q)
-        IR_TEST_MODE: test_mode_q <= dr_q[0];
+        IR_TEST_MODE:  test_mode_q <= dr_q[0];
         IR_BIST_START: start_q <= dr_q[0];
-        IR_SIG_SELECT: begin
-          select_q  <= dr_q[4:0];
-          request_q <= ~request_q;
-        end
-        default: ;
+        IR_SIG_SELECT: select_q <= dr_q[4:0];
+        default:       ;
       endcase
+    end
+  end
+
+  // A new start clears done and fail on clk a few cycles later. Hold done
+  // low from its update until the synchronized done has fallen, so that the
+  // last run's done is never read with the new run's cleared fail.
+  assign start_write = (state_q == UPDATE_DR) && (ir_q == IR_BIST_START);
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_wait_q <= 1'b0;
+    end else if (start_write && dr_q[0] && !start_q) begin
+      start_wait_q <= 1'b1;
+    end else if (!bist_done) begin
+      start_wait_q <= 1'b0;
+    end
+  end
+
+  // Request one signature copy at a time. A selection written while a copy
+  // is outstanding is kept as a repeat and requested when that copy is
+  // acknowledged, so ready waits for the copy of the latest selection.
+  // The copy selection changes only with the request, never while clk
+  // may be loading it.
+  assign select_write = (state_q == UPDATE_DR) && (ir_q == IR_SIG_SELECT);
+  assign copy_idle    = (sig_ack == request_q);
+  assign sig_ready    = core_rst_n & copy_idle & ~repeat_q;
+
+  // The core reset clears the request as it clears the acknowledge on clk;
+  // trst_n leaves the handshake alone, so a copy in flight ends in order.
+  always_ff @(negedge tck or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_q     <= 1'b0;
+      repeat_q      <= 1'b0;
+      copy_select_q <= '0;
+    end else if (copy_idle && (select_write || repeat_q)) begin
+      request_q     <= ~request_q;
+      repeat_q      <= 1'b0;
+      copy_select_q <= select_write ? dr_q[4:0] : select_q;
+    end else if (select_write) begin
+      repeat_q <= 1'b1;
     end
   end
 
@@ -178,7 +234,7 @@ module rrf_tap
   assign tdo_oe      = tdo_oe_q;
   assign test_mode   = test_mode_q;
   assign bist_start  = start_q;
-  assign sig_select  = select_q;
+  assign sig_select  = copy_select_q;
   assign sig_request = request_q;
 
 endmodule

@@ -72,15 +72,23 @@ reason = "in shift the synchronizer's stages take scan data through their scan m
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tap.select_q"]
+from = ["u_tap.copy_select_q"]
 to = ["u_bist.col_q", "u_bist.sel_q", "u_bist.slot_q", "u_bist.valid_q"]
-reason = "the signature select is held while its request toggle crosses, and clk loads it only on the synchronized toggle"
+reason = "the copy selection changes only at the tck edge that changes the request toggle (rst_n clears both together), and the TAP changes the toggle only after the previous request is acknowledged, so clk loads the selection on the synchronized toggle at least two clk cycles after it settled"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.fail_q", "u_bist.holding_q"]
 to = ["u_tap.dr_q"]
-reason = "pass/fail and the signature holding register are static before done and the copy acknowledge rise, and the test program reads them only after the synchronized done or ready bit"
+reason = "the TAP captures pass/fail only with the synchronized done bit and the holding register only with the ready bit, which needs the synchronized acknowledge of the latest request; both are static from before their bit rises until it falls, except that rst_n clears them on clk cycles after the TAP's own reset has dropped done and ready, when a changing fail is captured only beside a done of 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_bist.u_tck_reset.stage1_q", "u_bist.u_tck_reset.stage2_q"]
+modes = ["func"]
+stages = 2
+reason = "the core reset clears a two-stage reset synchronizer on tck asynchronously and is released through it; its output clears the TAP's copy request at once and masks done and ready, and at its release the done and acknowledge stages already show the values that rst_n cleared on clk"
 
 [[crossing]]
 scheme = "reset"
@@ -98,7 +106,7 @@ reason = "in shift the settling register takes scan data through its scan mux; t
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP reset is asynchronous as IEEE 1149.1 requires; it clears the tck registers directly, and the test program holds tck still while trst_n is released"
+reason = "the TAP reset is asynchronous as IEEE 1149.1 requires; it clears the controller, the instruction and the test bits on tck directly, and the test program holds tck still while trst_n is released"
 
 [[crossing]]
 scheme = "static"
