@@ -9,6 +9,9 @@ BENCH_CASES   ?= tests/cases
 
 BENCH_TOP   := rrf_tb
 BENCH_FILES := tb/rrf_tb_hits.sv tb/rrf_tb_rings.sv tb/rrf_tb_ahb.sv tb/rrf_tb_tap.sv tb/rrf_tb.sv
+# The sign-off takes at most 12 runs, so bist goes on to the signature read-back at slow
+# clocks (+test=sigselect alone), and teststart to the TAP's updates with tck stopped
+# (+test=tapupdate alone).
 BENCH_RUNS  ?= workload cycles caps claims order backtoback spread reconfig ahb bist resets teststart
 
 # RTL as the design file lists it, else every file in rtl/ with the package first
@@ -161,22 +164,27 @@ bench-random-selftest:
 BENCH_FAULT_DIR     ?= $(BENCH_DIR)/faults
 BENCH_FAULT_SOURCES := $(BENCH_SOURCES) tb/rrf_tb_faults.sv
 
-# $(call bench_fault_run,folder): a shell line that leaves the run's status in code
-bench_fault_run = start=$$(date +%s%N); \
-  $(1)/$(BENCH_TOP) +test=bistfault $(BENCH_CASE_ARG) +period_ns=$(BENCH_PERIOD) > $(1)/bistfault.log 2>&1; \
+# $(call bench_fault_run,folder[,run]): a shell line that leaves the run's status in code
+bench_fault_run = run=$(if $(2),$(2),bistfault); start=$$(date +%s%N); \
+  $(1)/$(BENCH_TOP) +test=$$run $(BENCH_CASE_ARG) +period_ns=$(BENCH_PERIOD) > $(1)/$$run.log 2>&1; \
   code=$$?; ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-  last=$$(grep -v '^- ' $(1)/bistfault.log | tail -n 1); \
-  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/bistfault.log; then \
+  last=$$(grep -v '^- ' $(1)/$$run.log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/$$run.log; then \
     code=0; else code=1; fi; \
-  grep -e 'bistfault: ' -e '%Error' $(1)/bistfault.log | grep -v 'Verilog .stop' | sed 's/^/bench-faults: /'; \
-  echo "bench-faults: exit $$code after $$ms ms ($(1)/bistfault.log)"
+  grep -e "$$run: " -e '%Error' $(1)/$$run.log | grep -v 'Verilog .stop' | sed 's/^/bench-faults: /'; \
+  echo "bench-faults: $$run exit $$code after $$ms ms ($(1)/$$run.log)"
 
 $(BENCH_FAULT_DIR)/$(BENCH_TOP): $(BENCH_FAULT_SOURCES)
 	@$(call bench_build,$(BENCH_FAULT_DIR),$(BENCH_FAULT_SOURCES))
 
+# The second run asserts rst_n in the first tck cycles after a failed BIST: done must never
+# read 1 with fail 0, nor SIG_DATA a cleared register while sig_ready reads 1.
 bench-faults: $(BENCH_FAULT_DIR)/$(BENCH_TOP)
 	@echo "bench-faults: one stuck read bit in chosen macros, fail must be read through the TAP"
-	@$(call bench_fault_run,$(BENCH_FAULT_DIR)); [ $$code -eq 0 ]
+	@$(call bench_fault_run,$(BENCH_FAULT_DIR)); failed=$$code; \
+	echo "bench-faults: rst_n at 15 offsets before a capture after a failed BIST"; \
+	$(call bench_fault_run,$(BENCH_FAULT_DIR),bistreset); failed=$$(( failed + code )); \
+	[ $$failed -eq 0 ]
 
 # The run must fail on a top whose column merge takes partition 3's done inverted, which
 # captures fail two cycles early
@@ -195,3 +203,64 @@ bench-faults-selftest:
 	@grep -q 'macro 27, read 1280 of 1280: BIST reports pass with a faulty read' $(BENCH_FAULT_SELFTEST_DIR)/bistfault.log || \
 	  { tail -n 20 $(BENCH_FAULT_SELFTEST_DIR)/bistfault.log; echo "FAIL: the run failed for another reason"; exit 1; }
 	@echo "PASS: the fault run found the lost fail bit, as it must"
+
+# Sustained rate with the fitter loaded (case fitter/fitrate): 32 events of 24 rings of 10
+# hits must come one per (3,444 + 4,096 / COLUMNS) / 4 cycles or better. Not among the
+# default runs.
+BENCH_FITRATE_DIR ?= $(BENCH_DIR)/fitrate
+
+.PHONY: bench-fitrate
+
+bench-fitrate: $(BENCH_DIR)/$(BENCH_TOP)
+	@mkdir -p $(BENCH_FITRATE_DIR)
+	@echo "bench-fitrate: 32 events of 24 rings of 10 hits, hit_valid and ring_ready always high"
+	@log=$(BENCH_FITRATE_DIR)/fitrate.log; start=$$(date +%s%N); \
+	$(BENCH_DIR)/$(BENCH_TOP) +test=fitrate $(BENCH_CASE_ARG) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	code=$$?; ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	grep -e 'fitrate: events' -e '^FIGURE' -e '%Error' $$log | grep -v 'Verilog .stop' | sed 's/^/bench-fitrate: /'; \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	  echo "bench-fitrate: pass after $$ms ms ($$log)"; \
+	else \
+	  echo "bench-fitrate: FAIL after $$ms ms ($$log)"; exit 1; \
+	fi
+
+# The workload run with a probe of the partitions' phases, the fitter's solver and the
+# segment banks, which checks its peak-power window from inside. The probe reaches into
+# the design, which the sign-off's bench may not do, so it has a build of its own.
+BENCH_PROBE_DIR     ?= $(BENCH_DIR)/probe
+BENCH_PROBE_SOURCES := $(BENCH_SOURCES) tb/rrf_tb_probe.sv
+
+.PHONY: bench-peak bench-peak-selftest
+
+$(BENCH_PROBE_DIR)/$(BENCH_TOP): $(BENCH_PROBE_SOURCES)
+	@$(call bench_build,$(BENCH_PROBE_DIR),$(BENCH_PROBE_SOURCES))
+
+# $(call bench_peak_run,extra plusargs): a shell line that leaves the run's status in code
+bench_peak_run = log=$(BENCH_PROBE_DIR)/workload.log; start=$$(date +%s%N); \
+  $(BENCH_PROBE_DIR)/$(BENCH_TOP) +test=workload $(BENCH_CASE_ARG) $(1) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+  code=$$?; ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+    code=0; else code=1; fi; \
+  grep -e 'peak' -e 'probe' -e '%Error' $$log | grep -v 'Verilog .stop' | sed 's/^/bench-peak: /'; \
+  echo "bench-peak: exit $$code after $$ms ms ($$log)"
+
+bench-peak: $(BENCH_PROBE_DIR)/$(BENCH_TOP)
+	@echo "bench-peak: four partitions in generations and the solver busy throughout the workload's peak window"
+	@$(call bench_peak_run,); [ $$code -eq 0 ]
+
+# The probe must reject the window moved 2 us later, past the fitter's last chain
+bench-peak-selftest: $(BENCH_PROBE_DIR)/$(BENCH_TOP)
+	@echo "bench-peak-selftest: expecting the probe to reject a window moved by 2 us"
+	@$(call bench_peak_run,+peak_shift_ns=2000); \
+	if [ $$code -eq 0 ]; then echo "FAIL: the probe passed a window with the fitter idle"; exit 1; fi
+	@grep -q 'probe: the window holds' $(BENCH_PROBE_DIR)/workload.log || \
+	  { tail -n 20 $(BENCH_PROBE_DIR)/workload.log; echo "FAIL: the run failed for another reason"; exit 1; }
+	@echo "PASS: the probe rejected the moved window, as it must"
+
+# The cases in tests/cases/fitter against a fresh generation from the model
+.PHONY: bench-cases-check
+
+bench-cases-check:
+	$(or $(PYTHON),python3) tests/cases/fitter/generate.py --check
