@@ -129,10 +129,10 @@ edge. Five ``tck`` cycles with ``tms`` high reach Test-Logic-Reset, which
 selects ``IDCODE`` but keeps the test-mode bit, the start bit and the
 signature selection, which ``trst_n`` clears.
 
-``rst_n`` alone clears the functional logic, drops events in flight and
-aborts BIST, and leaves the TAP and the test-mode bit alone. ``trst_n``
-alone clears the TAP and ends test mode within 3 ``clk`` cycles, and lets a
-running BIST finish. The interface specification (section Resets) gives
+``rst_n`` alone clears the functional logic, drops events in flight,
+aborts BIST and drops a signature request, and leaves the TAP's instruction
+and test bits alone. ``trst_n`` alone clears the TAP and ends test mode
+within 3 ``clk`` cycles, and lets a running BIST or signature copy finish. The interface specification (section Resets) gives
 the full effect of each.
 
 Test access

@@ -237,19 +237,22 @@ BIST sequence from the test program: write ``BIST_START`` with 0, then with
 write ``SIG_SELECT`` and poll until sig_ready is 1, then read ``SIG_DATA``.
 BIST takes about 2,600 ``clk`` cycles; a signature copy takes at most 64.
 
-When a start is taken, ``hit_ready`` is low and the AHB slave answers ERROR
-from these cycles of ``clk`` after the falling edge of ``tck`` in Update-DR
-of ``BIST_START``:
-[[FIGURE: clk cycles from the falling tck edge in Update-DR of BIST_START to hit_ready low]]
-for ``hit_ready`` and
-[[FIGURE: clk cycles from the falling tck edge in Update-DR of BIST_START to the AHB ERROR]]
-for the AHB slave. A selection written while BIST runs is copied when BIST
-is done. A start bit written 0 and then 1 while BIST runs starts another
-BIST when the first ends.
+When a start is taken, ``hit_ready`` is low from the 7th rising edge of
+``clk`` after the falling edge of ``tck`` in Update-DR of ``BIST_START`` (the
+8th when the synchronizer misses the first), and the AHB slave answers ERROR
+to a transfer whose address phase comes 10 cycles or more after that edge.
+A start written 1 after 0 holds done at 0 until the new BIST has cleared
+it. A selection written while BIST runs is copied when BIST is done. A start
+bit written 0 and then 1 while BIST runs starts another BIST when the first
+ends.
 
 Before the first BIST, ``BIST_STATUS`` reads done 0, fail 0 and sig_ready 1,
-and ``SIG_DATA`` reads 0. After ``rst_n``, done, fail and ``SIG_DATA`` read
-0, and sig_ready reads [[FIGURE: sig_ready reading after rst_n]].
+and ``SIG_DATA`` reads 0. ``rst_n`` drops done and sig_ready at once, and
+clears fail, the signatures and the holding register within 3 ``clk`` cycles,
+so fail can read 1 beside a done of 0 in those cycles. A selection written
+while ``rst_n`` is low is dropped. From the second rising edge of ``tck``
+after ``rst_n`` rises, ``BIST_STATUS`` reads done 0, fail 0 and sig_ready 1
+and ``SIG_DATA`` reads 0, with ``tck`` running or stopped in between.
 
 Resets
 ------
@@ -260,12 +263,13 @@ Reset       What it does alone                                               Min
 ``rst_n``   clears every ``clk`` register but the AHB response registers;    9 ``clk`` cycles
             events in flight are lost, BIST is aborted, both copies of the
             configuration return to their reset values and a pending
-            commit is dropped; the TAP, its instruction and the
-            test-mode and start bits keep their values
+            commit is dropped; a signature request is dropped, and the
+            TAP, its instruction, the test-mode and start bits and the
+            signature selection keep their values
 ``trst_n``  clears the TAP, its instruction (``IDCODE``), the test-mode      2 ``tck`` cycles (100 ns),
             bit, the start bit and the signature selection; the ``clk``      with ``clk`` running
-            domain sees test mode end within 3 ``clk`` cycles; a BIST that
-            runs goes on to its end
+            domain sees test mode end within 3 ``clk`` cycles; a BIST or a
+            signature copy that runs goes on to its end
 ==========  ===============================================================  ============================
 
 ``rst_n`` of 9 cycles covers the two synchronizer stages, the three register

@@ -547,11 +547,15 @@ lies outside -8,192 to 8,191, when ``cx2`` or ``cy2`` lies outside the
 infinity.
 
 The fitter accumulates one hit a cycle and hands each finished chain to the
-solver, which works while the next chain accumulates. The solver takes at
-most 64 cycles a chain, so chains of 32 hits or more never stall the
-partitions. Events with many short chains can hold the return channels and
-slow the core; the bound above then no longer holds, and the cycle figure
-of each partition still counts only its own work.
+solver, which works while the next chain accumulates. The solver runs one
+chain at a time on a fixed schedule of 57 steps and takes the next job a
+cycle later, so it fits at most one chain every 58 cycles. The core keeps
+one event per 1,117 cycles only while an event holds at most 19 fitted
+chains. An event of 24 fitted chains takes about 1,395 cycles, and an event
+of 256 hits can hold 85 chains of 3 hits at a ``min_hits`` of 3, which
+would need a chain every 13 cycles. This falls short of the sustained rate
+that the requirements set for every event, and it is listed as open. The
+cycle figure of each partition counts only its own work.
 
 The fitter holds each record back until it knows whether another record of
 the same event follows, so the end-of-event flag always sits on the last
