@@ -23,8 +23,12 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 0.2 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
-# Scan enable: 0 in func, 1 in shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan enable
+if {$mode eq "func"} {
+    # Hold scan_en at 0 in func, where every scan cell takes its functional input. In shift it
+    # stays free, so that its paths to the scan cells, the clock gates and the partitions are timed.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

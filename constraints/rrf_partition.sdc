@@ -17,8 +17,12 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Scan enable from the top: 0 in func, 1 in shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan enable from the top
+if {$mode eq "func"} {
+    # Hold scan_en at 0 in func, where every scan cell takes its functional input. In shift it
+    # stays free, so that its paths to the scan cells and clock gates are timed.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -63,10 +67,16 @@ set_output_delay {*}$outside -max $boundary $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # Scan ports, unregistered at the top.
-# Half the period: in shift the top's 40% at its west pins and up to 4 ns for the buffered run along the strip.
-# In func the same share keeps the pins timed, so that the partition's timing view has their checks.
+# Half the period: in shift the top's 40% at its west pins and up to 4 ns for the buffered run along
+# the strip. scan_en has the same share in shift, although at the top it also passes the test-mode
+# gate and a buffer tree over the whole strip; the top's sign-off times its whole path through this
+# partition's view. In func the same share keeps the scan data pins timed, so that the view has their checks.
 set scan_share [expr {0.5 * $period}]
 set_input_delay {*}$outside -max $scan_share $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $scan_share $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max $scan_share [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}

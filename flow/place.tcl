@@ -17,6 +17,13 @@ if {[info exists output_port_buffer]} {
 } else {
     buffer_ports
 }
+# Buffer by name the inputs that case analysis holds in this mode
+if {[info exists held_input_ports]} {
+    foreach name $held_input_ports {
+        insert_buffer -buffer_cell $held_input_buffer -net [get_name [get_nets -of_objects [get_ports $name]]] \
+            -buffer_name input_$name
+    }
+}
 repair_design {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
 detailed_placement
 estimate_parasitics -placement

@@ -68,6 +68,10 @@ set place_density 0.65
 # strip read a fifth above the router's estimate.
 set output_port_buffer sg13g2_buf_8
 set max_wire_length 800
+# scan_en is held at 0 in func, the mode that the layout reads, so the port buffers leave it out;
+# it switches in shift and gets its buffer by name
+set held_input_ports {scan_en}
+set held_input_buffer sg13g2_buf_4
 
 # Pitch stages: registers, and the partition above which they sit (1.5: over the channel between
 # partitions 1 and 2, where the chain-return channels end in the fitter's entry registers). The chain, statistics and
