@@ -97,7 +97,18 @@ if {$mode eq "shift"} {
     # In func the scan pins carry nothing and have no budget: bound their wires like an asynchronous pin.
     set_max_delay 6.45 -ignore_clock_latency -from $scan_inputs
     set_false_path -hold -from $scan_inputs
-    # The scan outputs only show the chains' last cells in func: bound their wires alike.
+    # Scan inputs of the hardened partitions; a flat netlist has none
+    set partition_scan_inputs [get_pins -quiet u_part*/scan_in*]
+    if {[llength $partition_scan_inputs]} {
+        # Bound the wires to them to three quarters of the period. The partition's timing view adds
+        # the path behind the pin less the partition's clock insertion delay, about 1.3 ns at the slow
+        # corner and so under a quarter of the period, so the whole path keeps within the bound above,
+        # which a flat timer applies as far as the scan cell.
+        set_max_delay [expr {0.75 * $period}] -ignore_clock_latency -from $scan_inputs -to $partition_scan_inputs
+    }
+    # The scan outputs only show the chains' last cells in func: bound their wires alike. Out of a
+    # partition, its view counts the insertion delay into the path, so this level reads it tighter
+    # than a flat timer does.
     set_max_delay 6.45 -ignore_clock_latency -to $scan_outputs
     set_false_path -hold -to $scan_outputs
 }
