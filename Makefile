@@ -78,9 +78,9 @@ $(call stage,$(1),3_3_place,place,$(FLOW)/$(1)/3_2_scan_stitch.odb,$(2))
 $(call stage,$(1),4_1_cts,cts,$(FLOW)/$(1)/3_3_place.odb,flow/$(1)_closing.tcl flow/clock.tcl $(2))
 $(call stage,$(1),5_1_grt,global_route,$(FLOW)/$(1)/4_1_cts.odb,flow/$(1)_closing.tcl $(2))
 $(call stage,$(1),5_2_route,route,$(FLOW)/$(1)/5_1_grt.odb,flow/$(1)_closing.tcl $(2))
-$(call stage,$(1),5_3_eco_func,eco,$(FLOW)/$(1)/5_2_route.odb,flow/$(1)_closing.tcl $(2))
-$(call stage,$(1),5_4_eco_shift,eco_shift,$(FLOW)/$(1)/5_3_eco_func.odb,flow/eco.tcl flow/$(1)_closing.tcl $(2))
-$(call stage,$(1),6_final,fill,$(FLOW)/$(1)/5_4_eco_shift.odb,flow/$(1)_closing.tcl $(2))
+$(call stage,$(1),5_3_eco_shift,eco_shift,$(FLOW)/$(1)/5_2_route.odb,flow/eco.tcl flow/$(1)_closing.tcl $(2))
+$(call stage,$(1),5_4_eco_func,eco,$(FLOW)/$(1)/5_3_eco_shift.odb,flow/$(1)_closing.tcl $(2))
+$(call stage,$(1),6_final,fill,$(FLOW)/$(1)/5_4_eco_func.odb,flow/$(1)_closing.tcl $(2))
 floorplan-$(1): $(FLOW)/$(1)/2_5_pdn.odb
 endef
 
@@ -254,7 +254,7 @@ early-rrf_core: $(TOP)/3_3_place.odb
 pitch-paths: $(TOP)/pitch_paths.txt
 
 $(TOP)/pitch_paths.stamp: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/5_4_eco_shift.spef flow/pitch_paths.tcl flow/rrf_core.tcl $(COMMON)
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP)/5_4_eco_func.spef flow/pitch_paths.tcl flow/rrf_core.tcl $(COMMON)
 
 $(TOP)/pitch_paths.txt: $(TOP)/pitch_paths.stamp
 	$(call layout,rrf_core,pitch_paths,pitch_paths)

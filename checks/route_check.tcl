@@ -61,7 +61,7 @@ set block [ord::get_db_block]
 puts "checking $level: $database, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
 # Read the route's parasitics, or extract them again where they are missing or older than the route
-set last [expr {[file exists $out/5_4_eco_shift.spef] ? "5_4_eco_shift" : "5_2_route"}]
+set last [expr {[file exists $out/5_4_eco_func.spef] ? "5_4_eco_func" : "5_2_route"}]
 set spef $out/$last.spef
 set routed $out/$last.odb
 if {![file exists $spef] || ([file exists $routed] && [file mtime $spef] < [file mtime $routed])} {

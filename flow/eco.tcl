@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 if {![info exists eco_mode]} {
     set eco_mode func
 }
-set stages {func {5_2_route 5_3_eco_func} shift {5_3_eco_func 5_4_eco_shift}}
+set stages {shift {5_2_route 5_3_eco_shift} func {5_3_eco_shift 5_4_eco_func}}
 lassign [dict get $stages $eco_mode] from to
 set ::constraint_mode $eco_mode
 load_stage $from {slow fast}

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 load_stage 6_final
-read_spef $out/5_4_eco_shift.spef
+read_spef $out/5_4_eco_func.spef
 set report $out/pitch_paths.txt
 set block [ord::get_db_block]
 
