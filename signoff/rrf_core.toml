@@ -61,14 +61,7 @@ reason = "BIST done and the signature copy acknowledge enter tck, and the test-m
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.start_q", "u_tap.request_q"]
-modes = ["func"]
 reason = "the BIST start bit and the signature request toggle enter clk through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tap.start_q", "u_tap.request_q"]
-modes = ["shift"]
-reason = "in shift the synchronizer's stages take scan data through their scan muxes; the test program holds the TAP's start and request bits still during a scan test"
 
 [[crossing]]
 scheme = "qualified"
