@@ -46,7 +46,7 @@ Pins                                   Edge   Place (um)              Layers  Bu
 ``rst_n``                              north  x = 3,031.7             M2      asynchronous, wire within 6.45 ns
 ``ahb_*`` (86)                         north  x = 3,145.9 to 3,773.8  M2, M4  3.5 ns of 6.45 ns, both ways
 ``ring_*`` (66)                        south  x = 2,808.0 to 2,910.7  M2, M4  2.9 ns of 6.45 ns, both ways
-``scan_in``, ``scan_out`` (40)         west   y = 1,044.1 to 1,164.2  M3, M5  16 ns of 40 ns in shift, wire within 6.45 ns in func
+``scan_in``, ``scan_out`` (40)         west   y = 1,044.1 to 1,164.2  M3, M5  16 ns of 40 ns in shift; in func wire within 6.45 ns, 4.84 ns to a partition's pin
 ``scan_en``                            west   y = 1,103.8             M3      16 ns of 40 ns in shift, held at 0 in func
 ``tck``                                west   y = 1,196.2             M3      clock
 ``tms``, ``tdi``, ``tdo``, ``tdo_oe``  west   y = 1,170.1 to 1,183.6  M3      20 ns of 50 ns, both ways

@@ -284,3 +284,4 @@ Records
    2026-12-25-outline-4-5
    2026-12-25-mutant-proofs
    2026-12-25-signoff-6
+   2026-12-25-fitter-rate
