@@ -80,7 +80,13 @@ $(call stage,$(1),5_1_grt,global_route,$(FLOW)/$(1)/4_1_cts.odb,flow/$(1)_closin
 $(call stage,$(1),5_2_route,route,$(FLOW)/$(1)/5_1_grt.odb,flow/$(1)_closing.tcl $(2))
 $(call stage,$(1),5_3_eco_shift,eco_shift,$(FLOW)/$(1)/5_2_route.odb,flow/eco.tcl flow/$(1)_closing.tcl $(2))
 $(call stage,$(1),5_4_eco_func,eco,$(FLOW)/$(1)/5_3_eco_shift.odb,flow/$(1)_closing.tcl $(2))
-$(call stage,$(1),6_final,fill,$(FLOW)/$(1)/5_4_eco_func.odb,flow/$(1)_closing.tcl $(2))
+$(FLOW)/$(1)/eco_corners/$(1)_slow.spef: $(FLOW)/$(1)/5_4_eco_func.odb flow/handoff_spef.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(FLOW)/$(1)/5_4_eco_func.def HANDOFF_LEFS="$(filter %.lef,$(2))" HANDOFF_OUT=$$(@D) \
+		openroad -exit -no_splash -threads $(THREADS) flow/handoff_spef.tcl > $(FLOW)/$(1)/eco_corners.log 2>&1 \
+		|| { tail -5 $(FLOW)/$(1)/eco_corners.log; exit 1; }
+$(call stage,$(1),5_5_eco_extracted,eco_extracted,$(FLOW)/$(1)/5_4_eco_func.odb,$(FLOW)/$(1)/eco_corners/$(1)_slow.spef flow/$(1)_closing.tcl $(2))
+$(call stage,$(1),6_final,fill,$(FLOW)/$(1)/5_5_eco_extracted.odb,flow/$(1)_closing.tcl $(2))
 floorplan-$(1): $(FLOW)/$(1)/2_5_pdn.odb
 endef
 

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/${level}_closing.tcl
 set ::clock_tree_built 1
-load_stage 5_4_eco_func
+load_stage 5_5_eco_extracted
 
 # Fill cells alone: decap cells here would break Metal1 spacing to the routed wires
 filler_placement $fill_cells
