@@ -371,7 +371,8 @@ ci:
 	echo "ci: function sign-off"; cat $(CI_LOG)/signoff-function.log; \
 	exit $$status
 
-ci-layout: model-check build-budget build-budget-selftest xcheck xcheck-selftest bench-random \
+ci-layout: model-check build-budget build-budget-selftest bench-cases-check bench-peak bench-peak-selftest \
+	xcheck xcheck-selftest bench-random \
 	bench-random-selftest bench-faults bench-faults-selftest ci-flow route-check \
 	route-check-selftest early check-floorplan check-floorplan-selftest equiv equiv-selftest \
 	scan-shift scan-shift-selftest bist-netlist xcheck-netlist xcheck-netlist-selftest

@@ -42,7 +42,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
-# Peak workload: all four partitions in generations, then the fitter busy
+# Peak workload: all four partitions in generations while the fitter works on earlier events' chains
 [power]
 workload = "test=workload"
 from_ns = "peak_from_ns"
