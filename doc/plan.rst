@@ -85,7 +85,7 @@ Name        Kind                                                 Value
 ``clk``     core clock, also the AHB-Lite clock                  6.45 ns in ``func``, 40 ns in ``shift``
 ``tck``     TAP clock, asynchronous to ``clk``                   50 ns
 ``func``    functional mode, ``scan_en`` held at 0
-``shift``   scan shift on the core tree, ``scan_en`` timed from its pin
+``shift``   scan shift on the core tree, ``scan_en`` timed
 ``rst_n``   core reset, asynchronous at the pin                  synchronized once, then synchronous
 ``trst_n``  TAP reset                                            asynchronous
 ==========  ===================================================  ==========================

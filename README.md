@@ -131,8 +131,10 @@ run if you like; otherwise it is created.
 | `make ci` | the test command: model check, build-budget check, the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants at both levels runs beside the flow on its own cores. A clean-clone run with an empty HOME took 35 minutes at commit `2bf28bd` on 15 cores, beside the sign-off of run `signoff-6` |
 | `make` | rebuilds every result from the committed files, to GDS |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (2 hours 41 minutes in run `signoff-6` on 15 cores, with a CI run beside it for 35 minutes; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
-| `make bench` | the testbench in Verilator, every run |
-| `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
+| `make bench` | the testbench in Verilator, every run; `bist` also reads signatures back at a 35 and 40 ns `clk` with two selections in a row, and `teststart` starts BIST with `tck` stopped after the falling edge in Update-DR |
+| `make bench-fitrate` | 32 copies of an event of 24 rings of 10 hits with `hit_valid` and `ring_ready` always high, every record against the model, and the event interval against (3,444 + 4,096/COLUMNS)/4; it fails, and is listed (see Status) |
+| `make bench-peak` | the workload run in a build that probes the partitions' phases, the solver and the segment banks, and checks that the peak-power window holds all four partitions in generations with the solver busy (`make bench-peak-selftest` must reject a window moved by 2 us) |
+| `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP, then `rst_n` at 15 offsets after the failing BIST, where `BIST_STATUS` must never read done 1 with fail 0 nor `SIG_DATA` a cleared register with sig_ready 1; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
 | `make xcheck` | the testbench on the RTL in the simulator's four-state mode, case small, and the test start |
 | `make bench-random` | every bench run in two states from random registers and macro words, seeds 1 and 2 |
 | `make vectors` | regenerates `tests/cases/` from the model |
