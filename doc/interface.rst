@@ -250,9 +250,10 @@ Before the first BIST, ``BIST_STATUS`` reads done 0, fail 0 and sig_ready 1,
 and ``SIG_DATA`` reads 0. ``rst_n`` drops done and sig_ready at once, and
 clears fail, the signatures and the holding register within 3 ``clk`` cycles,
 so fail can read 1 beside a done of 0 in those cycles. A selection written
-while ``rst_n`` is low is dropped. From the second rising edge of ``tck``
-after ``rst_n`` rises, ``BIST_STATUS`` reads done 0, fail 0 and sig_ready 1
-and ``SIG_DATA`` reads 0, with ``tck`` running or stopped in between.
+while ``rst_n`` is low is dropped. A capture of ``BIST_STATUS`` at the
+third rising edge of ``tck`` after ``rst_n`` rises, or later, reads done 0,
+fail 0 and sig_ready 1, and ``SIG_DATA`` reads 0, with ``tck`` running or
+stopped in between. A capture before it reads sig_ready 0.
 
 Resets
 ------
