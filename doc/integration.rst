@@ -6,9 +6,10 @@ in hit events at 155 MHz. It sits as a strip between the hit-collection
 block to its north and the trigger-decision block to its south, takes its
 configuration over AHB-Lite and is tested through an IEEE 1149.1 TAP. The
 ports, registers and protocols are in the interface specification, and each
-figure below names the run that gave it. Release 1.2 is built from the
-layouts of commit ``2bf28bd`` (run ``signoff-6``), and both levels give
-SIGNOFF PASS. The items that stay open are listed at the end.
+figure below names the run that gave it. Release 1.3 is built from the
+layouts of commit ``3ca0b13`` (run ``signoff-7``), which both levels sign
+off with SIGNOFF PASS at commit ``dd97223`` (run ``signoff-9``, the same
+layouts, with testbench changes only). The items that stay open are listed at the end.
 
 Outline
 -------
@@ -54,7 +55,7 @@ Pins                                   Edge   Place (um)              Layers  Bu
 =====================================  =====  ======================  ======  ==========================================
 
 The exact shapes are in the LEF abstract, which agrees with the GDS pin for
-pin (run ``signoff-6``, ``make handoff-trial``). Twenty input bits are never read: ``ahb_htrans[0]``,
+pin (run ``signoff-7``, ``make handoff-trial``). Twenty input bits are never read: ``ahb_htrans[0]``,
 ``ahb_hwdata[31:16]`` and ``hit_data[30:28]``. Tie or drive them as you like.
 
 Supply
@@ -67,19 +68,19 @@ north side lies on the die edge. The centres are at y = 1,263.86 um and:
 ====  =========================================  ===================================================
 Net   Tap centres, x (um)                        Current at 1.25 times (mA), west to east
 ====  =========================================  ===================================================
-VDD   571.87, 1,715.62, 2,859.36, 4,003.11,      39.7, 38.4, 39.8, 49.9, 50.8 (218.6 in all)
+VDD   571.87, 1,715.62, 2,859.36, 4,003.11,      44.8, 43.5, 45.0, 56.2, 57.2 (246.5 in all)
       5,146.85
-VSS   611.87, 1,755.62, 2,899.36, 4,043.11,      45.5, 46.0, 45.0, 38.2, 43.9 (218.6 in all)
+VSS   611.87, 1,755.62, 2,899.36, 4,043.11,      51.5, 52.2, 50.7, 43.0, 49.2 (246.6 in all)
       5,186.85
 ====  =========================================  ===================================================
 
 The currents come from the top's drop analysis with the four partitions'
-power counted, at 1.25 times the peak workload's 209.9 mW (run
-``signoff-6``, ``make power-targets``). Size each trunk for its tap's
+power counted, at 1.25 times the peak workload's 236.7 mW (run
+``signoff-7``, ``make power-targets``). Size each trunk for its tap's
 current and the drop you allow up to the tap.
 
-Inside the block the drop from the taps is 1.008% on VDD and 0.815% on VSS at 1.25 times the
-power (run ``signoff-6``, ``make flat-drop``), against a budget of 2%. The
+Inside the block the drop from the taps is 1.133% on VDD and 0.925% on VSS at 1.25 times the
+power (run ``signoff-7``, ``make flat-drop``), against a budget of 2%. The
 drop in your trunks up to the taps comes on top.
 
 Clocks
@@ -90,20 +91,20 @@ Clocks
 asynchronous to ``clk``. Each has its own tree in the block, from its pin.
 The insertion delay from the pin to the registers, with an ideal edge at
 the pin, is in the timing views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run ``signoff-5``):
+``max_clock_tree_path``, run ``signoff-7``):
 
 ======  ==================  ==================
 Corner  ``clk`` (ns)        ``tck`` (ns)
 ======  ==================  ==================
-slow    1.196 to 1.963      0.416 to 0.423
-typ     0.817 to 1.309      0.275 to 0.283
-fast    0.598 to 0.967      0.199 to 0.209
+slow    1.317 to 1.929      0.415 to 0.422
+typ     0.896 to 1.311      0.276 to 0.282
+fast    0.650 to 0.954      0.198 to 0.205
 ======  ==================  ==================
 
 The earliest ``clk`` sinks are inside the partitions' SRAMs, which are
 clocked ahead of their registers on purpose. With ``clk`` driven by an
-``sg13g2_buf_4``, the mean arrival at the top's registers is 2.093 ns at
-the slow corner and 0.900 ns at fast (run ``signoff-6``,
+``sg13g2_buf_4``, the mean arrival at the top's registers is 2.081 ns at
+the slow corner and 0.942 ns at fast (run ``signoff-7``,
 ``make layout-figures``). The port budgets count from this mean. Your tree must
 therefore clock the registers that talk to the block's ports (in the
 hit-collection block, the trigger-decision block and the AHB fabric) at
@@ -169,7 +170,7 @@ flops each. Chains ``4k`` to ``4k+3`` run through partition *k* and hold
 ``clk`` (40 ns, the period that ``shift`` was signed off at). Out of test
 mode ``scan_en`` has no effect. The memories are disabled while scan
 shifts. Every chain shifted end to end on the final netlists (``make
-scan-shift``, run ``signoff-6``). No test patterns come with this release.
+scan-shift``, run ``signoff-7``). No test patterns come with this release.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -203,7 +204,7 @@ all others                   256 by 32         0x0C49622D
 
 The reference model computes these values from the March sequence and the
 MISR. The final netlists gave all 28 through the TAP, with ``done`` seen
-after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-6``).
+after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-7``).
 When BIST ends, the block returns to normal operation through its own
 reset. Done, fail and the signatures hold until the next reset or start.
 
@@ -224,15 +225,15 @@ typical and fast corners, and compares the pins of each LEF with its GDS.
 =================================  =========  ===================================================
 File (``rrf_core``)                Size       Contents
 =================================  =========  ===================================================
-``rrf_core.gds``                   99.3 MB    layout with fill, partitions and SRAMs merged in
+``rrf_core.gds``                   105.5 MB    layout with fill, partitions and SRAMs merged in
 ``rrf_core.lef``                   0.1 MB     abstract: outline, pins, supply taps, obstructions
 ``rrf_core_slow.lib`` and          0.6 MB     timing model in ``func``, with the insertion delay
 ``_typ``, ``_fast``                each
 ``rrf_core_shift_slow.lib`` and    0.7 MB     timing model in ``shift``
 ``_typ``, ``_fast``                each
-``rrf_core.v``                     4.9 MB     final netlist without supply pins and fill
-``rrf_core_pg.v``                  9.7 MB     final netlist with supply pins, fill included
-``rrf_core_slow.spef`` and         46.6 MB    parasitics of the top's nets at each corner
+``rrf_core.v``                     5.0 MB     final netlist without supply pins and fill
+``rrf_core_pg.v``                  9.4 MB     final netlist with supply pins, fill included
+``rrf_core_slow.spef`` and         52.5 MB    parasitics of the top's nets at each corner
 ``_typ``, ``_fast``                each
 ``rrf_core_func.sdc``,             6 kB       constraints of each mode, stand-alone
 ``rrf_core_shift.sdc``             each
@@ -245,7 +246,7 @@ SPEF and SDC. The top's layout and sign-off read the partition's views
 written with each corner's parasitics, from the same extraction as the
 partition's hand-off views. Timed from its own hand-off files, the top
 gives the sign-off's worst slack of each path group to 1 ps at every mode
-and corner, and every endpoint to 8 ps (run ``signoff-6``, ``make
+and corner, and every endpoint to 8 ps (run ``signoff-7``, ``make
 handoff-trial``), and its LEF and GDS pins agree.
 
 The timing models stand for the whole block at one corner and mode, with
@@ -261,20 +262,18 @@ port budgets count from.
 Open items
 ----------
 
-These stand open at release 1.2, each listed in the project's pending
-list. The first figure is from ``make flat-timing``, the others from
-``make check-floorplan``, all in run ``signoff-6``:
+These stand open at release 1.3, each listed in the project's pending
+list:
 
-* Flat timing of the block with its four partitions misses setup in
-  ``func`` at the slow corner by 0.771 ns, on the wire from ``scan_in[18]``
-  to a scan flop in partition 3. In ``func`` the scan inputs carry nothing
-  and are bounded to one clock period like an asynchronous pin. Each
-  level's own sign-off passes its part of the path, and ``shift`` passes
-  with +4.379 ns. Hold ``scan_in`` steady in the functional mode.
-
-* The strip's logic uses 55.1% of its area against the planned 62%,
+* The shared fitter fits at most one chain every 58 cycles, so the block
+  keeps one event per 1,117 cycles only while an event holds at most 19
+  fitted chains. 32 events of 24 rings of 10 hits arrive at one event per
+  1,395 cycles (``make bench-fitrate``, run ``fitter-rate``). Plan the
+  trigger's event rate with that, or raise ``min_hits``.
+* The strip's logic uses 54.4% of its area against the planned 62%,
   because the strip must be 240 um high to route. At 62% it would be
-  196 um, and global routing overflowed beside the slot SRAMs.
+  196 um, and global routing overflowed beside the slot SRAMs
+  (``make check-floorplan``, run ``signoff-7``).
 * Each partition's cells and SRAMs fill 63.1% of its core against the
   planned start at 62%. Once the strip is 240 um, the top's die-area goal
   of 7.3 mm2 leaves the partition 1,016.82 um of height.

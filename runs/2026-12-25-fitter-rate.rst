@@ -32,16 +32,15 @@ so the sustained rate needs a chain about every 13 cycles.
 .. code-block:: text
 
    rrf_fit_solver alone   13,633 cells, 1,474 registers, 190,491 um2
-   top strip, run signoff-6   652,119 um2 of cells in about 1,183,000 um2 of free area (55.1%)
+   top strip, run signoff-6   652,119 um2 of cells and 197,954 um2 of slot SRAMs in 1,542,800 um2 of free area (55.1%)
    die, run signoff-6         7,284,858 um2 against the goal of 7,300,000 um2
 
 A chain every 13 cycles needs about 4.5 times the solver's multiply and
 divide throughput: about three multipliers of 46 by 20 bits kept busy
 every cycle, two dividers, and the state of five chains in flight. Five
 copies of the present solver would add about 760,000 um2 to a strip that
-has 531,000 um2 left, and even a second copy would take the strip's
-logic to about 71%, above the 62% at which it did not route (run
-``outline-4-5``). The die-area goal leaves 15,000 um2. The fitter is
+has 693,000 um2 left, and even a second copy would take the strip to
+about 67%, above the 62% at which it did not route (run ``outline-4-5``). The die-area goal leaves 15,000 um2. The fitter is
 therefore left as it is, and the miss is listed as ``rrf_core.fitter_rate``
 in the pending list. ``make bench-fitrate`` stays in the tree as a failing
 run and is not part of the sign-off's or the integration tests' runs.

@@ -252,6 +252,42 @@ the die. The records below give the paths, causes and fixes.
      - 555 / 1,761
      - 0
      - 1.423 / 7.285
+   * - trial layouts (signoff-7)
+     - top
+     - release 1.3's files at placement density 0.65, with a density cap below the inner slot SRAMs, with the fitter in one region (0.6 and 0.7), with routability-driven placement, at density 0.60; then the corner-extraction repair stage
+     - -0.034 before the new stage, +0.057 after (sign-off, partial)
+     - -0.045, then 0
+     - +0.082 (sign-off, partial)
+     - 13,862 / not reached / 353,646 / 278,120 / 13,862 / 743
+     - 0
+     - 7.285
+   * - signoff-7
+     - both
+     - full sign-off at ``3ca0b13``; lock fails at both levels (two locked testbench files changed), top mutants 80%
+     - +0.194 / +0.057 (flat +0.057)
+     - 0
+     - +0.091 / +0.082
+     - 743 at the top
+     - 0
+     - 1.423 / 7.285
+   * - signoff-8
+     - both
+     - full sign-off at ``fb66c92`` on the layouts of signoff-7; SIGNOFF PASS for the partition, top mutants 83.3%
+     - +0.194 / +0.057
+     - 0
+     - +0.091 / +0.082
+     - as signoff-7
+     - 0
+     - 1.423 / 7.285
+   * - signoff-9
+     - both
+     - full sign-off at ``dd97223`` on the layouts of signoff-7; SIGNOFF PASS at both levels
+     - +0.194 / +0.057
+     - 0
+     - +0.091 / +0.082
+     - as signoff-7
+     - 0
+     - 1.423 / 7.285
 
 Records
 -------
@@ -285,3 +321,4 @@ Records
    2026-12-25-mutant-proofs
    2026-12-25-signoff-6
    2026-12-25-fitter-rate
+   2026-12-25-signoff-7
