@@ -554,7 +554,11 @@ one event per 1,117 cycles only while an event holds at most 19 fitted
 chains. An event of 24 fitted chains takes about 1,395 cycles, and an event
 of 256 hits can hold 85 chains of 3 hits at a ``min_hits`` of 3, which
 would need a chain every 13 cycles. This falls short of the sustained rate
-that the requirements set for every event, and it is listed as open. The
+that the requirements set for every event, and it is listed as open. A
+solver in three stages, with a second multiplier for the radius, takes a
+chain every 25 cycles and keeps the rate for events of up to 44 chains, but
+it needs about 133,000 um2 more than the strip can route under the
+die-area goal. The
 cycle figure of each partition counts only its own work.
 
 The fitter holds each record back until it knows whether another record of

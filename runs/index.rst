@@ -288,6 +288,15 @@ the die. The records below give the paths, causes and fixes.
      - as signoff-7
      - 0
      - 1.423 / 7.285
+   * - fitter-pipeline
+     - top
+     - RTL trial of a solver in three stages (a chain every 25 cycles), from synthesis to global route: strip at 62% (247.6 um, die above the goal), at 240 um with density 0.70 routability-driven, at 240 um with density 0.70
+     - +0.000 (placement, third trial)
+     - 0
+     - not judged
+     - 1,973 / 6,856 / 6,007 (all stopped)
+     - not run
+     - 7.328 / 7.285 / 7.285
 
 Records
 -------
@@ -322,3 +331,4 @@ Records
    2026-12-25-signoff-6
    2026-12-25-fitter-rate
    2026-12-25-signoff-7
+   2026-12-25-fitter-pipeline

@@ -27,8 +27,9 @@ power from a window in which the fitter works on earlier events' chains.
 Both levels were laid out again in the outline of release 1.2. Three of the
 specification's targets are not met and stay listed in `signoff/pending`
 with their figures and causes: the fitter's sustained rate for events with
-more than 19 fitted chains, which needs far more fitter area than the strip
-has under the die-area goal, and the strip's and the partitions'
+more than 19 fitted chains, which needs more fitter area than the strip
+has under the die-area goal (a pipelined solver that meets the rate up to
+44 chains was built and tested, and did not route there), and the strip's and the partitions'
 utilization, which the strip's routable height and the die-area goal trade
 against each other.
 
@@ -94,7 +95,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Fitter rate | one event per 1,395 cycles on 32 events of 24 rings, against 1,117 | the solver fits one chain at a time on a fixed schedule of 57 steps, at most one chain every 58 cycles; an event of 256 hits can hold 85 chains of 3 hits, which needs a chain about every 13 cycles, about five times the solver's throughput; the solver alone synthesizes to 190,491 um2 and the strip has about 693,000 um2 left under the die-area goal, while even a second solver would take the strip to 67%, above the 62% at which it did not route (run `fitter-rate`) |
+| Fitter rate | one event per 1,395 cycles on 32 events of 24 rings, against 1,117 | the solver fits one chain at a time on a fixed schedule of 57 steps, at most one chain every 58 cycles; an event of 256 hits can hold 85 chains of 3 hits, which needs a chain about every 13 cycles, about five times the solver's throughput (run `fitter-rate`); a solver in three stages with a second multiplier, which takes a chain every 25 cycles and gave 843 cycles an event on the same case, adds 132,621 um2 and did not route in the strip at the 240 um that the die-area goal allows (6,007 tracks over at global route), and would leave the peak-power window without a busy fitter (run `fitter-pipeline`) |
 | Strip utilization | 54.4% against 62% | at 62% the strip is 196 um and global routing overflowed by 21,691 tracks beside the slot SRAMs; holding the fitter's units in regions in data-flow order made it worse (629,136 tracks); 235 um overflowed and 240 um is the smallest strip that routed (run `outline-4-5`) |
 | Partition utilization | 63.1% against the start at 62% | with the strip at 240 um, the top's die-area goal of 7,300,000 um2 leaves the partitions 1,016.82 um of height; at 62% the die would be 7.44 mm2 |
 
