@@ -358,14 +358,27 @@ signoff-early-checks signoff-late-checks:
 	[ $$failed -eq 0 ]
 
 # What CI runs. The sign-off of the function needs no layout, so it runs beside the flow
-# on its own threads; its log follows the flow's.
+# on its own threads; its log follows the flow's. The testbench's own builds compile on
+# about one core each for up to 20 minutes, so each runs in a make of its own (this file
+# is not parallel), beside the flow, before the checks that use them.
 CI_LOG := build/ci
+CI_BUILDS := $(BENCH_PROBE_DIR)/$(BENCH_TOP) $(BENCH_FAULT_DIR)/$(BENCH_TOP) \
+	$(BENCH_FAULT_SELFTEST_DIR)/$(BENCH_TOP)
 .PHONY: ci ci-layout
 ci:
 	@mkdir -p $(CI_LOG)
 	@echo "ci: function sign-off in the background, log $(CI_LOG)/signoff-function.log"
 	@$(MAKE) --no-print-directory signoff-function > $(CI_LOG)/signoff-function.log 2>&1 & function_pid=$$!; \
+	builds_pids=""; \
+	for build in $(CI_BUILDS); do \
+	  log=$(CI_LOG)/build_$$(echo $$build | tr / _).log; \
+	  echo "ci: $$build in the background, log $$log"; \
+	  $(MAKE) --no-print-directory $$build > $$log 2>&1 & builds_pids="$$builds_pids $$!"; \
+	done; \
 	status=0; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	for pid in $$builds_pids; do wait $$pid || { status=1; echo "ci: a testbench build failed"; }; done; \
+	echo "ci: testbench builds"; cat $(CI_LOG)/build_*.log; \
 	$(MAKE) --no-print-directory ci-layout || status=1; \
 	wait $$function_pid || { status=1; echo "ci: the function sign-off failed"; }; \
 	echo "ci: function sign-off"; cat $(CI_LOG)/signoff-function.log; \

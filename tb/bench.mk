@@ -188,15 +188,21 @@ bench-faults: $(BENCH_FAULT_DIR)/$(BENCH_TOP)
 
 # The run must fail on a top whose column merge takes partition 3's done inverted, which
 # captures fail two cycles early
-BENCH_FAULT_SELFTEST_DIR ?= $(BENCH_FAULT_DIR)/selftest
+BENCH_FAULT_SELFTEST_DIR     ?= $(BENCH_FAULT_DIR)/selftest
+BENCH_FAULT_SELFTEST_SOURCES := $(subst rtl/rrf_core.sv,$(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv,$(BENCH_FAULT_SOURCES))
 
-bench-faults-selftest:
+$(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv: rtl/rrf_core.sv
 	@mkdir -p $(BENCH_FAULT_SELFTEST_DIR)
 	sed 's/<= part_bist_done\[k\] & slot_bist_done\[k\];/<= (part_bist_done[k] ^ (k == 3)) \& slot_bist_done[k];/' \
-	  rtl/rrf_core.sv > $(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv
-	@grep -q '(part_bist_done\[k\] ^ (k == 3))' $(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv || \
-	  { echo "FAIL: the column merge was not found"; exit 1; }
-	@$(call bench_build,$(BENCH_FAULT_SELFTEST_DIR),$(subst rtl/rrf_core.sv,$(BENCH_FAULT_SELFTEST_DIR)/rrf_core.sv,$(BENCH_FAULT_SOURCES)))
+	  rtl/rrf_core.sv > $@.new
+	@grep -q '(part_bist_done\[k\] ^ (k == 3))' $@.new || \
+	  { rm -f $@.new; echo "FAIL: the column merge was not found"; exit 1; }
+	@mv $@.new $@
+
+$(BENCH_FAULT_SELFTEST_DIR)/$(BENCH_TOP): $(BENCH_FAULT_SELFTEST_SOURCES)
+	@$(call bench_build,$(BENCH_FAULT_SELFTEST_DIR),$(BENCH_FAULT_SELFTEST_SOURCES))
+
+bench-faults-selftest: $(BENCH_FAULT_SELFTEST_DIR)/$(BENCH_TOP)
 	@echo "bench-faults-selftest: expecting a pass reported for partition 3's last read"
 	@$(call bench_fault_run,$(BENCH_FAULT_SELFTEST_DIR)); \
 	if [ $$code -eq 0 ]; then echo "FAIL: the fault run passed a merge that loses partition 3's fail"; exit 1; fi
