@@ -289,11 +289,17 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function pictures
 
+# Both levels at once, each with its own log beside its folder
 signoff-function:
-	signoff run $(SIGNOFF_DIR)/rrf_partition.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
-		--out build/signoff/function_rrf_partition
+	@mkdir -p build/signoff
+	@echo "signoff-function: both levels, logs build/signoff/function_rrf_partition.log and function_rrf_core.log"
+	@signoff run $(SIGNOFF_DIR)/rrf_partition.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
+		--out build/signoff/function_rrf_partition > build/signoff/function_rrf_partition.log 2>&1 & partition_pid=$$!; \
 	signoff run $(SIGNOFF_DIR)/rrf_core.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) \
-		--out build/signoff/function_rrf_core
+		--out build/signoff/function_rrf_core > build/signoff/function_rrf_core.log 2>&1; core=$$?; \
+	wait $$partition_pid; partition=$$?; \
+	cat build/signoff/function_rrf_partition.log build/signoff/function_rrf_core.log; \
+	[ $$partition -eq 0 ] && [ $$core -eq 0 ]
 
 # Floorplan picture of the top from its final DEF: cells coloured by the region of the strip
 # they belong to, partitions, SRAMs and supply taps, labelled
