@@ -10,6 +10,7 @@ module rrf_bist_control (
   input  logic        sig_request,
   output logic        tck_rst_n,
   output logic        tck_done,
+  output logic        tck_start_echo,
   output logic        tck_sig_ack,
   output logic        fail,
   output logic [31:0] sig_data,
@@ -46,12 +47,18 @@ module rrf_bist_control (
   logic        request_sync;
   logic [1:0]  settle_q;
   logic        armed_q;
+  logic        pending_q;
+  logic        start_seen;
+  logic        start_waiting;
   logic [4:0]  count_q;
   logic        accept;
   logic        done_in_q;
   logic        fail_in_q;
   logic        sdo_in_q;
   logic        done_q;
+  logic        done_report_q;
+  logic        echo_early_q;
+  logic        echo_q;
   logic        fail_q;
   logic        run_q;
   logic        hold_q;
@@ -86,24 +93,32 @@ module rrf_bist_control (
   );
 
   // The synchronizer reads 0 for two cycles after reset whatever the start
-  // bit is, so the start bit counts as low only once it has settled.
+  // bit is, so the start bit counts as low only once it has settled. A start
+  // seen while a run or a copy goes on waits for its end.
+  assign start_seen    = armed_q & start_sync;
+  assign start_waiting = start_seen | pending_q;
+  assign accept        = start_waiting & ~copy_q & ((state_q == IDLE) | (state_q == DONE));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_q <= '0;
-      armed_q  <= 1'b0;
+      settle_q  <= '0;
+      armed_q   <= 1'b0;
+      pending_q <= 1'b0;
     end else begin
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
       end
       if (accept) begin
-        armed_q <= 1'b0;
+        armed_q   <= 1'b0;
+        pending_q <= 1'b0;
+      end else if (start_seen) begin
+        armed_q   <= 1'b0;
+        pending_q <= 1'b1;
       end else if (settle_q == 2'd3 && !start_sync) begin
-        armed_q <= 1'b1;
+        armed_q   <= 1'b1;
       end
     end
   end
-
-  assign accept = armed_q & start_sync & ~copy_q & ((state_q == IDLE) | (state_q == DONE));
 
   // sequence a run
   always_comb begin
@@ -129,6 +144,9 @@ module rrf_bist_control (
       fail_q    <= 1'b0;
       run_q     <= 1'b0;
       hold_q    <= 1'b0;
+      done_report_q <= 1'b0;
+      echo_early_q  <= 1'b0;
+      echo_q        <= 1'b0;
     end else begin
       state_q   <= state_next;
       done_in_q <= col_done;
@@ -136,6 +154,13 @@ module rrf_bist_control (
       sdo_in_q  <= col_sdo;
       run_q     <= (state_next == RUN) | (state_next == TAIL) | (state_next == DONE);
       hold_q    <= (state_next == CLEAR) | (state_next == RUN) | (state_next == TAIL);
+
+      // Report done one cycle after fail has settled, and never while a new
+      // start waits. The start line's echo follows one cycle after the
+      // report, so the TAP sees the report drop before it sees the echo.
+      done_report_q <= done_q & ~start_waiting;
+      echo_early_q  <= start_sync;
+      echo_q        <= echo_early_q;
       if (state_next != state_q) begin
         count_q <= '0;
       end else if (count_q != 5'(RUN_GUARD - 1)) begin
@@ -158,8 +183,10 @@ module rrf_bist_control (
                        (part_number >= 5'd6)  ? 2'd1 : 2'd0;
   assign decode_sel  = 3'(part_number - 5'd6 * {3'b0, decode_col});
 
-  // copy one signature into the holding register
-  assign copy_start    = ~copy_q & (request_sync != seen_q) & ((state_q == IDLE) | (state_q == DONE));
+  // Copy one signature into the holding register. A waiting start goes
+  // first, so a copy never shifts a signature that a new run is changing.
+  assign copy_start    = ~copy_q & (request_sync != seen_q) & ~start_waiting &
+                         ((state_q == IDLE) | (state_q == DONE));
   assign capture_first = 6'(SDO_BASE) + {3'b0, col_q, 1'b0};
   assign capture       = copy_q & (step_q >= capture_first);
   assign copy_end      = copy_q & (step_q == capture_first + 6'd31);
@@ -208,19 +235,20 @@ module rrf_bist_control (
     end
   end
 
-  // Bring done and the copy acknowledge into tck. These stages have no
-  // clear: trst_n stays an asynchronous reset on tck, and the stages follow
-  // their clk sources within two tck cycles anyway.
+  // Bring done, the copy acknowledge and the start echo into tck. These
+  // stages have no clear: trst_n stays an asynchronous reset on tck, and the
+  // stages follow their clk sources within two tck cycles anyway.
   logic done_sync;
   logic ack_sync;
+  logic echo_sync;
 
   rrf_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_tck_sync (
     .clk   (tck),
     .rst_n (1'b1),
-    .d     ({done_q, ack_q}),
-    .q     ({done_sync, ack_sync})
+    .d     ({done_report_q, ack_q, echo_q}),
+    .q     ({done_sync, ack_sync, echo_sync})
   );
 
   // Take rst_n into tck as a reset of its own. It falls straight from the
@@ -235,6 +263,7 @@ module rrf_bist_control (
   );
 
   assign tck_done      = done_sync;
+  assign tck_start_echo = echo_sync;
   assign tck_sig_ack   = ack_sync;
   assign fail          = fail_q;
   assign sig_data      = holding_q;

@@ -99,6 +99,7 @@ module rrf_core
   logic        tap_sig_request;
   logic        tck_rst_n;
   logic        tck_done;
+  logic        tck_start_echo;
   logic        tck_sig_ack;
   logic        bist_fail;
   logic [31:0] sig_data;
@@ -116,6 +117,7 @@ module rrf_core
     .sig_request (tap_sig_request),
     .core_rst_n  (tck_rst_n),
     .bist_done   (tck_done),
+    .start_echo  (tck_start_echo),
     .bist_fail   (bist_fail),
     .sig_ack     (tck_sig_ack),
     .sig_data    (sig_data)
@@ -177,6 +179,7 @@ module rrf_core
     .sig_request   (tap_sig_request),
     .tck_rst_n     (tck_rst_n),
     .tck_done      (tck_done),
+    .tck_start_echo (tck_start_echo),
     .tck_sig_ack   (tck_sig_ack),
     .fail          (bist_fail),
     .sig_data      (sig_data),

@@ -15,6 +15,7 @@ module rrf_tap
   output logic        sig_request,
   input  logic        core_rst_n,
   input  logic        bist_done,
+  input  logic        start_echo,
   input  logic        bist_fail,
   input  logic        sig_ack,
   input  logic [31:0] sig_data
@@ -58,7 +59,12 @@ module rrf_tap
   logic        test_mode_q;
   logic        start_q;
   logic        start_write;
-  logic        start_wait_q;
+  logic        start_rise;
+  logic        start_next;
+  logic        line_idle;
+  logic        start_line_q;
+  logic        start_due_q;
+  logic        start_wait;
   logic        done_seen;
   logic [4:0]  select_q;
   logic        select_write;
@@ -128,7 +134,7 @@ module rrf_tap
   // reset drops done and ready at once, while fail keeps the synchronized
   // done alone as its qualifier. A capture that still sees done then sees
   // the fail that came with it, since rst_n clears fail cycles later.
-  assign done_seen = bist_done & ~start_wait_q;
+  assign done_seen = bist_done & ~start_wait;
 
   always_comb begin
     case (ir_q)
@@ -179,20 +185,35 @@ module rrf_tap
     end
   end
 
-  // A new start clears done and fail on clk a few cycles later. Hold done
-  // low from its update until the synchronized done has fallen, so that the
-  // last run's done is never read with the new run's cleared fail.
+  // Carry the start bit to clk on a line that changes only once clk has
+  // echoed its last level. Every start written 1 after 0 then reaches clk as
+  // a low followed by a high, whatever the two clock rates, and is never
+  // lost to a later write.
   assign start_write = (state_q == UPDATE_DR) && (ir_q == IR_BIST_START);
+  assign start_rise  = start_write && dr_q[0] && !start_q;
+  assign start_next  = start_write ? dr_q[0] : start_q;
+  assign line_idle   = (start_echo == start_line_q);
 
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      start_wait_q <= 1'b0;
-    end else if (start_write && dr_q[0] && !start_q) begin
-      start_wait_q <= 1'b1;
-    end else if (!bist_done) begin
-      start_wait_q <= 1'b0;
+      start_line_q <= 1'b0;
+      start_due_q  <= 1'b0;
+    end else if (line_idle && start_line_q && (start_due_q || start_rise || !start_next)) begin
+      start_line_q <= 1'b0;
+      start_due_q  <= start_due_q | start_rise;
+    end else if (line_idle && !start_line_q && (start_due_q || start_rise)) begin
+      start_line_q <= 1'b1;
+      start_due_q  <= 1'b0;
+    end else if (start_rise) begin
+      start_due_q  <= 1'b1;
     end
   end
+
+  // A new start clears done and fail on clk some cycles later, and clk holds
+  // done low from the cycle it sees the start. Hold done low here until clk
+  // has echoed the start's high, so the last run's done is never read with
+  // the new run's cleared fail.
+  assign start_wait = start_due_q | (start_line_q & ~line_idle);
 
   // Request one signature copy at a time. A selection written while a copy
   // is outstanding is kept as a repeat and requested when that copy is
@@ -233,7 +254,7 @@ module rrf_tap
   assign tdo         = tdo_q;
   assign tdo_oe      = tdo_oe_q;
   assign test_mode   = test_mode_q;
-  assign bist_start  = start_q;
+  assign bist_start  = start_line_q;
   assign sig_select  = copy_select_q;
   assign sig_request = request_q;
 

@@ -55,13 +55,13 @@ sources.VSS = [["TopMetal2", 611.87, 1263.86], ["TopMetal2", 1755.615, 1263.86],
 # Clock-domain crossings between tck and clk, and the asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.done_q", "u_bist.ack_q", "u_tap.test_mode_q"]
-reason = "BIST done and the signature copy acknowledge enter tck, and the test-mode bit enters clk, through two-stage synchronizers"
+from = ["u_bist.done_report_q", "u_bist.ack_q", "u_bist.echo_q", "u_tap.test_mode_q"]
+reason = "BIST done, the signature copy acknowledge and the echo of the start line enter tck, and the test-mode bit enters clk, through two-stage synchronizers; the echo changes at least one clk cycle after done, so tck never sees the echo of a start before the done that the start drops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.start_q", "u_tap.request_q"]
-reason = "the BIST start bit and the signature request toggle enter clk through a two-stage synchronizer"
+from = ["u_tap.start_line_q", "u_tap.request_q"]
+reason = "the BIST start line and the signature request toggle enter clk through a two-stage synchronizer; the start line changes only after clk has echoed its last level, so clk sees every level it takes"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,7 +73,7 @@ reason = "the copy selection changes only at the tck edge that changes the reque
 scheme = "qualified"
 from = ["u_bist.fail_q", "u_bist.holding_q"]
 to = ["u_tap.dr_q"]
-reason = "the TAP captures pass/fail only with the synchronized done bit and the holding register only with the ready bit, which needs the synchronized acknowledge of the latest request; both are static from before their bit rises until it falls, except that rst_n clears them on clk cycles after the TAP's own reset has dropped done and ready, when a changing fail is captured only beside a done of 0"
+reason = "the TAP captures pass/fail only with the synchronized done bit and the holding register only with the ready bit, which needs the synchronized acknowledge of the latest request; fail settles a clk cycle before the reported done rises, a new start drops the reported done before clk clears fail and the TAP holds done at 0 from the start until clk echoes it, and a copy never runs beside a BIST, so both are static while their bit reads 1; rst_n clears them on clk cycles after the TAP's own reset has dropped done and ready, when a changing fail is captured only beside a done of 0"
 
 [[crossing]]
 scheme = "reset"
