@@ -113,9 +113,9 @@ if {[llength $parts] && [info exists pitch_stages]} {
     }
 }
 
-# Keep each of the fitter's units in spans of the strip, in data-flow order from west to east, so
-# that only the buses between units cross the strip. A gate goes with the first register that its
-# output reaches; a register with the longest pattern that matches its name.
+# Keep units in spans of the strip, one after the other from west to east, so that only the buses
+# between units cross the strip. A gate goes with the first register that its output reaches; a
+# register with the longest pattern that matches its name.
 if {[llength $parts] && [info exists unit_order]} {
     set owner [dict create]
     set queue {}

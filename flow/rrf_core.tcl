@@ -51,7 +51,11 @@ set strap_offset 20.0
 set trunk_width 20.0
 set trunk_pitch 60.0
 set trunk_offset 10.0
-set macro_strap_width 4.0
+# The slot SRAMs' Metal5 straps are 2 um wide. Only Metal5 runs east-west over a slot SRAM, and the
+# strip's buses pass the inner two over and under it: with 4 um straps, the netlist of release 1.4
+# stopped global routing with 17 gcell edges short of tracks at slot SRAM 2. The 2 um straps give
+# Metal5 3% more tracks there and still cross each supply pin of the macro at least twice.
+set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set taps {0.1 0.3 0.5 0.7 0.9}
 set tap_width 20.0
@@ -113,6 +117,14 @@ set pitch_stages {
     {u_fitter.u_accumulator.entry_* 1.5}
 }
 set read_band 24.0
+
+# The register block is kept in a span west of slot SRAM 2, between its AHB pins and the statistics
+# stages of partitions 2 and 3. Left free, it spread across that SRAM in release 1.4, and its read
+# data and the accumulator's job bus, which passes the SRAM too, left the detailed router with 518
+# violations over it.
+set unit_order {u_regs.*}
+set unit_start 3000.0
+set unit_density 0.55
 
 # Scan: chains 0 to 3 of the top, run from the west edge
 set scan_chains 4
