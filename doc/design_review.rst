@@ -366,8 +366,8 @@ aspect. Six faults were shown.
        pins, so as written the four slot macros would be unconnected, and
        the straps that connect them take Metal5 tracks over the macro.
      - medium
-     - The plan states the top's Metal5 straps over each slot macro (4 um at
-       a 20 um pitch, a fifth of Metal5 there) and counts the tracks they
+     - The plan states the top's Metal5 straps over each slot macro (2 um at
+       a 20 um pitch, a tenth of Metal5 there) and counts the tracks they
        leave.
      - Sign-off ``grid`` (every supply pin connected) and ``ir``; global
        route beside the slot SRAMs (run ``outline-4-5``).

@@ -241,6 +241,9 @@ When a start is taken, ``hit_ready`` is low from the 7th rising edge of
 ``clk`` after the falling edge of ``tck`` in Update-DR of ``BIST_START`` (the
 8th when the synchronizer misses the first), and the AHB slave answers ERROR
 to a transfer whose address phase comes 10 cycles or more after that edge.
+The start bit reaches ``clk`` only after ``clk`` has returned its previous
+value to ``tck``, which takes up to 5 ``clk`` and 3 ``tck`` cycles, so a 1
+written sooner than that after the 0 is taken that much later.
 A start written 1 after 0 holds done at 0 until the new BIST has cleared
 it. A selection written while BIST runs is copied when BIST is done. A start
 bit written 0 and then 1 while BIST runs starts another BIST when the first
