@@ -10,8 +10,9 @@ BENCH_CASES   ?= tests/cases
 BENCH_TOP   := rrf_tb
 BENCH_FILES := tb/rrf_tb_hits.sv tb/rrf_tb_rings.sv tb/rrf_tb_ahb.sv tb/rrf_tb_tap.sv tb/rrf_tb.sv
 # The sign-off takes at most 12 runs, so bist goes on to the signature read-back at slow
-# clocks (+test=sigselect alone), and teststart to the TAP's updates with tck stopped
-# (+test=tapupdate alone).
+# clocks (+test=sigselect alone) and to a start written again while BIST runs
+# (+test=restart alone), and teststart to the TAP's updates with tck stopped
+# (+test=tapupdate alone) and to a selection written with that start (+test=restartsig alone).
 BENCH_RUNS  ?= workload cycles caps claims order backtoback spread reconfig ahb bist resets teststart
 
 # RTL as the design file lists it, else every file in rtl/ with the package first
@@ -178,12 +179,16 @@ $(BENCH_FAULT_DIR)/$(BENCH_TOP): $(BENCH_FAULT_SOURCES)
 	@$(call bench_build,$(BENCH_FAULT_DIR),$(BENCH_FAULT_SOURCES))
 
 # The second run asserts rst_n in the first tck cycles after a failed BIST: done must never
-# read 1 with fail 0, nor SIG_DATA a cleared register while sig_ready reads 1.
+# read 1 with fail 0, nor SIG_DATA a cleared register while sig_ready reads 1. The third
+# starts a failed BIST again while it runs and around its end, and polls BIST_STATUS at every
+# tck phase: done must read 0 until the second BIST has ended, and never 1 with fail 0.
 bench-faults: $(BENCH_FAULT_DIR)/$(BENCH_TOP)
 	@echo "bench-faults: one stuck read bit in chosen macros, fail must be read through the TAP"
 	@$(call bench_fault_run,$(BENCH_FAULT_DIR)); failed=$$code; \
 	echo "bench-faults: rst_n at 15 offsets before a capture after a failed BIST"; \
 	$(call bench_fault_run,$(BENCH_FAULT_DIR),bistreset); failed=$$(( failed + code )); \
+	echo "bench-faults: start bit written 0 then 1 while a failed BIST runs and around its end"; \
+	$(call bench_fault_run,$(BENCH_FAULT_DIR),bistrestart); failed=$$(( failed + code )); \
 	[ $$failed -eq 0 ]
 
 # The run must fail on a top whose column merge takes partition 3's done inverted, which
