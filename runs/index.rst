@@ -297,6 +297,33 @@ the die. The records below give the paths, causes and fixes.
      - 1,973 / 6,856 / 6,007 (all stopped)
      - not run
      - 7.328 / 7.285 / 7.285
+   * - trial layouts (signoff-10)
+     - top
+     - release 1.4's netlist with release 1.3's settings, at densities 0.58 and 0.56, with fences and spans for the accumulator and register block, with no cells below the slot SRAMs, with narrower or sparser slot SRAM straps, and with the register block's span and 2 um straps
+     - +0.257 (global route, last trial)
+     - 0
+     - +0.100 (global route, last trial)
+     - 1,050 / 1,561 / 945 / not reached / 91,827 / 2,565 / 621 / 689 / 1,079 / 1,594 / 1,061
+     - 518 (2 um straps alone) / 0 (last trial)
+     - 7.285
+   * - signoff-10
+     - both
+     - layouts of ``9375347`` in a clean checkout, both levels to GDS; partition signed off, the top's sign-off stopped for the new tests
+     - +0.194 / +0.136 (flow, corner extraction)
+     - 0
+     - +0.091 / +0.082 (flow)
+     - 1,061 at the top
+     - 0
+     - 1.423 / 7.285
+   * - signoff-11
+     - both
+     - full sign-off at ``8611c8b`` on the layouts of signoff-10; SIGNOFF PASS at both levels
+     - +0.194 / +0.143 (flat +0.143)
+     - 0
+     - +0.091 / +0.084
+     - as signoff-10
+     - 0
+     - 1.423 / 7.285
 
 Records
 -------
@@ -332,3 +359,4 @@ Records
    2026-12-25-fitter-rate
    2026-12-25-signoff-7
    2026-12-25-fitter-pipeline
+   2026-12-26-signoff-11

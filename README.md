@@ -16,103 +16,112 @@ The floorplan is drawn from the top's final DEF by `flow/floorplan_picture.py`
 cell of the strip takes the colour of the unit whose registers it serves, and
 the grey boxes inside the partitions are their six SRAMs.
 
-This is **release 1.3** (tag `v1.3`). The partition `rrf_partition` and
+This is **release 1.4** (tag `v1.4`). The partition `rrf_partition` and
 the top `rrf_core` each give **SIGNOFF PASS**, and every project check
-passes but `make bench-fitrate`, which measures a listed miss. Release 1.3 repairs the TAP and the signature read-back (updates on
-the falling edge of `tck`, one signature copy request at a time, done and
-sig_ready dropped by the core reset and by a new start), times the scan
-enable in the shift mode, shares the functional-mode budget of the scan
-inputs between the levels so that flat timing passes, and takes the peak
-power from a window in which the fitter works on earlier events' chains.
-Both levels were laid out again in the outline of release 1.2. Three of the
-specification's targets are not met and stay listed in `signoff/pending`
-with their figures and causes: the fitter's sustained rate for events with
-more than 19 fitted chains, which needs more fitter area than the strip
-has under the die-area goal (a pipelined solver that meets the rate up to
-44 chains was built and tested, and did not route there), and the strip's and the partitions'
-utilization, which the strip's routable height and the die-area goal trade
-against each other.
+passes but three, which measure listed misses: `make bench-fitrate`, and
+`make power-targets` and `make power-reports`, whose worst supply segment
+beside the west tap carries 83.5% of the current limit against the
+specification's 70%.
+Release 1.4 repairs the BIST read-back for a start or a selection written while BIST
+runs: the start bit reaches `clk` on a line that changes only once `clk`
+has echoed it, the TAP holds done at 0 from a new start until `clk` has
+taken it, and a waiting start goes before a signature copy. The top was
+laid out again, with 2 um Metal5 straps over the slot SRAMs and the AHB
+register block held west of slot SRAM 2; the partition's layout is that of
+release 1.3, byte for byte. Four of the specification's targets are not
+met and stay listed in `signoff/pending` with their figures and causes:
+the current in that supply segment, which an unbridged opening of the
+north VDD strap sends along the Metal1 rails, the fitter's sustained rate for events with more than 19 fitted chains,
+which needs more fitter area than the strip has under the die-area goal (a
+pipelined solver that meets the rate up to 44 chains was built and tested,
+and did not route there), and the strip's and the partitions' utilization,
+which the strip's routable height and the die-area goal trade against each
+other.
 
 ## Targets and results
 
-Every figure below comes from runs of 2026-12-25 on one pair of layouts.
-Run `signoff-7`: `make` and `make signoff SIGNOFF_RECORD=--record` in a
-clean checkout of commit `3ca0b13` with an empty `build/` and an empty
-HOME, at 12 threads; its project scripts give the figures named by a make
-target below. Its sign-off failed the `lock` check at both levels, because
-two locked testbench files had been changed, and with it the top's
-`levels` and `mutants` (80%). Commit `fb66c92` restored those files and
-added two checks, and run `signoff-8` signed off the partition at that
-commit while the top still missed `mutants` (83.3%). Commit `dd97223` adds
-a third check, and run `signoff-9` signed off both levels at that commit
-with `--record`, which gives the sign-off figures below and
-`runs/signoff.csv`. Runs 8 and 9 read the layouts of run `signoff-7` (the
-final DEFs are the same byte for byte); the commits after `3ca0b13` change
-only the testbench, documents, records and pictures. Records:
-`runs/2026-12-25-signoff-7.rst`. Slack is the sign-off command's, with its
-own extraction and 5% OCV.
+Every figure below comes from two runs of 2026-12-26 on one pair of
+layouts. Run `signoff-10` laid both levels out with `make THREADS=12` in a
+clean checkout of commit `9375347` with an empty `build/` and an empty
+HOME; the partition's layout is that of release 1.3, byte for byte. Run
+`signoff-11` is `make` and `make signoff SIGNOFF_RECORD=--record` at commit
+`8611c8b`, which adds tests only, in a checkout holding that build: nothing
+was laid out again, both levels give SIGNOFF PASS, and its project scripts
+give the figures named by a make target below. The top's sign-off in that
+run was started by hand beside the scripts that need no report, to save an
+hour, and `make signoff` was stopped where it would have started the same
+run; the scripts that read the sign-off's reports were then run by hand
+(`make signoff-late-checks`). Records: `runs/2026-12-26-signoff-11.rst`.
+Slack is the sign-off command's, with its own extraction and 5% OCV.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.194 ns, top +0.057 ns (func, slow); shift +7.670 ns and +0.189 ns | sign-off `slack` (30 and 48 items) |
-| Hold at the fast corner | partition +0.091 ns, top +0.082 ns (func and shift) | sign-off `slack` |
-| Flat timing across the hierarchy | func at slow: setup +0.057 ns, hold +0.260 ns; func at fast: setup +1.744 ns, hold +0.082 ns; shift at slow: setup +0.233 ns; both netlists with the sign-off's parasitics | `make flat-timing` |
+| Core clock 155 MHz (6.45 ns) at slow, 1.08 V, 125 C, OCV | partition +0.194 ns, top +0.143 ns (func, slow); shift +7.670 ns and +0.249 ns | sign-off `slack` (30 and 48 items) |
+| Hold at the fast corner | partition +0.091 ns, top +0.084 ns (func and shift) | sign-off `slack` |
+| Flat timing across the hierarchy | func at slow: setup +0.143 ns, hold +0.265 ns; func at fast: setup +1.869 ns, hold +0.084 ns; shift at slow: setup +0.304 ns; both netlists with the sign-off's parasitics | `make flat-timing` |
 | TCK 20 MHz, asynchronous; crossings | every crossing listed and proved (13 of 13 at the top) | sign-off `crossings` |
 | Modes func and shift (25 MHz) | both timed at the slow, typical and fast corners | sign-off `slack`, `corners` |
-| Port budgets (hit 2.6 ns, AHB 3.5 ns, ring 2.9 ns, TAP and scan 40%) | met; `scan_en` is timed in shift from its pin to every scan cell and clock gate with 24 ns after its 16 ns input delay (the top's worst shift path, +0.189 ns, is its run to partition 2's pin) | sign-off `slack` |
+| Port budgets (hit 2.6 ns, AHB 3.5 ns, ring 2.9 ns, TAP and scan 40%) | met; `scan_en` is timed in shift from its pin to every scan cell and clock gate with 24 ns after its 16 ns input delay (the top's worst shift path is +0.249 ns) | sign-off `slack` |
 | Slew, capacitance, fanout | 19 of 19 at each level | sign-off `electrical` |
 | Sustained one event per (3,444 + 4,096/COLUMNS)/4 cycles, 1,117 at 4 columns | **not met for events of more than 19 fitted chains (listed)**: 32 events of 24 rings of 10 hits take 1,395 cycles an event; the workload, whose events hold few chains, takes 931 | `make bench-fitrate`, bench `+test=workload` |
 | Builder: every event within 4,096 neighbour pairs built in 4,096/COLUMNS cycles | 168 of 168 events of the cases built in full, the worst in 671 range cycles; at most 642 on 194 uniform events; at most 864 for any event by the plan's count | `make build-budget`, `make builder-bound` |
 | Partition cells | 32,893 synthesized, 31,265 without buffers and ties (planned 52,000 at most) | sign-off `size` |
-| Top cells | 32,013 synthesized, 30,298 without buffers and ties (planned 56,000 at most) | sign-off `size` |
+| Top cells | 31,993 synthesized, 30,278 without buffers and ties (planned 56,000 at most) | sign-off `size` |
 | Die-area goals | die 5,718.72 by 1,273.86 um (7.285 mm2, at most 7.300), partition 1,399.68 by 1,016.82 um (1.423 mm2, at most 1.470) | sign-off `goals` |
 | Strip of about 4.5:1 | 4.49 to 1 | `make check-floorplan` |
-| Utilization 62% | partition 63.1% (listed), top strip 54.4% (listed) | `make check-floorplan` |
+| Utilization 62% | partition 63.1% (listed), top strip 54.6% (listed) | `make check-floorplan` |
 | Channels at most 30 um | 29.76 um | `make check-floorplan` |
-| One register stage a partition pitch (1,429 um) | worst stage-to-stage path +0.533 ns (statistics of partition 0 into the AHB registers, 1,180 um of wire); out of the fitter's entry registers +0.261 ns | `make pitch-paths` |
+| One register stage a partition pitch (1,429 um) | worst stage-to-stage path +0.569 ns (statistics of partition 1 into the AHB registers, 1,090 um of wire); out of the fitter's entry registers +0.516 ns | `make pitch-paths` |
 | Layers: partition Metal1-Metal5, top to TopMetal1, TopMetal2 power | routed with 0 router violations at both levels | sign-off `routing`, `make route-check` |
-| Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.460%, VSS 0.413%; top VDD 0.518%, VSS 0.363% with the partitions counted; at 1.25 times the levels' own runs add to 1.222%, and the flat run of the die with its four partitions gives VDD 1.133%, VSS 0.925% | sign-off `ir`, `make power-targets`, `make flat-drop` |
-| Electromigration under 70% of the LEF limit at 1.25 times power | worst segment: top 68.6% (VDD Metal1 rail at 577.0, 1255.0 um, beside the west tap), partition 38.9% (Metal1 rail) | `make power-targets`, `make power-reports` |
-| Power at the peak workload (typical corner) | partition 47.11 mW, top 236.7 mW with its four partitions, over a window of 348 ns (54 cycles) in which all four partitions run their generations and the fitter fits the chains of an earlier event | sign-off `power`, `make bench-peak` |
-| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 214 on the top with its 708 diodes removed | `make antenna-strict` |
+| Static IR drop 2% at 1.25 times peak power (0.6% top, 1.0% partition) | at the workload's power: partition VDD 0.460%, VSS 0.413%; top VDD 0.531%, VSS 0.376% with the partitions counted; at 1.25 times the levels' own runs add to 1.238%, and the flat run of the die with its four partitions gives VDD 1.150%, VSS 0.933% | sign-off `ir`, `make power-targets`, `make flat-drop` |
+| Electromigration under 70% of the LEF limit at 1.25 times power | **not met at the top (listed)**: worst segment 83.5% (VDD Metal1 rail at 588.5, 1262.5 um, beside the west tap); every other segment of the top within 33.2% (a TopVia1 cut); partition 38.9% (Metal1 rail) | `make power-targets`, `make power-reports` |
+| Power at the peak workload (typical corner) | partition 47.11 mW, top 236.2 mW with its four partitions, over a window of 348 ns (54 cycles) in which all four partitions run their generations and the fitter fits the chains of an earlier event | sign-off `power`, `make bench-peak` |
+| Antennas, nets across the partitions' edges as drawn | 0 items at both levels with the kit's deck made stricter; 256 on the top with its 710 diodes removed | `make antenna-strict` |
 | DRC, LVS | clean at both levels (862 rules), LVS 11 of 11 at each level | sign-off `drc`, `lvs` |
-| 20 scan chains balanced within 10% | 1,141 to 1,153 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
-| Line and branch coverage 90% | top 99.3% and 98.3%, partition 98.7% and 97.3% | sign-off `coverage` |
+| 20 scan chains balanced within 10% | 1,141 to 1,154 flops a chain; all 20 shift on the final netlists | `make check-floorplan`, `make scan-shift` |
+| Line and branch coverage 90% | top 99.3% and 98.2%, partition 98.7% and 97.3% | sign-off `coverage` |
 | Mutants 85% | partition 26 of 30 (86.7%), control logic 17 of 20; top 26 of 30 (86.7%), control logic 18 of 20 | sign-off `mutants` |
 | Gate-level simulation, random and all-ones starts | 24 of 24 at the partition, 24 of 24 at the top | sign-off `gatesim` |
 | BIST passing on the final netlist | 28 signatures read through the TAP on the final netlists, done after about 2,682 cycles, fail bit 0 | `make bist-netlist` |
 | Netlist equal to the RTL | both levels' final netlists proved equal (scan held off); sign-off's equiv and rtl pass at both levels | `make equiv`, sign-off `equiv`, `rtl` |
 | No control output unknown after reset | the RTL and the final netlists from an unknown start give the 26 records of case small as the model does; the RTL's test start passes in four states too | `make xcheck`, `make xcheck-netlist` |
 | No decision on a memory word that the event has not written | 24 of 24 runs of the RTL in two states from random registers and macro words | `make bench-random` |
-| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; the top timed from its hand-off files gives the sign-off's worst slack of each path group to 1 ps at every mode and corner and every endpoint to 8 ps; LEF and GDS pins agree | `make handoff`, `make handoff-trial` |
+| Hand-off views | GDS, LEF, Liberty (slow, typical, fast; func and shift), netlists with and without supply pins, SPEF at three corners, SDC by mode and a manifest for both levels; the top timed from its hand-off files gives the sign-off's worst slack of each path group to 5 ps at every mode and corner and every endpoint to 8 ps; LEF and GDS pins agree | `make handoff`, `make handoff-trial` |
 
 ## Status
 
 Signed off (SIGNOFF PASS): the partition `rrf_partition` and the top
-`rrf_core` (run `signoff-9`).
+`rrf_core` (run `signoff-11`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
 | Fitter rate | one event per 1,395 cycles on 32 events of 24 rings, against 1,117 | the solver fits one chain at a time on a fixed schedule of 57 steps, at most one chain every 58 cycles; an event of 256 hits can hold 85 chains of 3 hits, which needs a chain about every 13 cycles, about five times the solver's throughput (run `fitter-rate`); a solver in three stages with a second multiplier, which takes a chain every 25 cycles and gave 843 cycles an event on the same case, adds 132,621 um2 and did not route in the strip at the 240 um that the die-area goal allows (6,007 tracks over at global route), and would leave the peak-power window without a busy fitter (run `fitter-pipeline`) |
-| Strip utilization | 54.4% against 62% | at 62% the strip is 196 um and global routing overflowed by 21,691 tracks beside the slot SRAMs; holding the fitter's units in regions in data-flow order made it worse (629,136 tracks); 235 um overflowed and 240 um is the smallest strip that routed (run `outline-4-5`) |
+| Strip utilization | 54.6% against 62% | at 62% the strip is 196 um and global routing overflowed by 21,691 tracks beside the slot SRAMs; holding the fitter's units in regions in data-flow order made it worse (629,136 tracks); 235 um overflowed and 240 um is the smallest strip that routed (run `outline-4-5`) |
 | Partition utilization | 63.1% against the start at 62% | with the strip at 240 um, the top's die-area goal of 7,300,000 um2 leaves the partitions 1,016.82 um of height; at 62% the die would be 7.44 mm2 |
+| Supply current | 83.5% of the LEF's limit against 70%, in a VDD Metal1 rail at (588.5, 1262.5) um beside the west tap, at 1.25 times the peak power (0.367 mA) | the west VSS tap's stub opens the north VDD strap, and the opening is not bridged (review R25), so the current of the cells beside it runs along the Metal1 rails; with this release's placement the rail carries 21% more than in release 1.3 (68.6%); a TopMetal1 bridge of VDD under that stub, as at the east tap, would mend it and needs the top's grid and sign-off again |
 
 `make bench-fitrate` fails and stays in the tree as the measure of the
 first item; it is not among the sign-off's bench runs or the CI targets.
-Every other project script passes in run `signoff-7`. The floorplan check
+`make power-targets` and `make power-reports` fail on the supply current
+(83.5% at the top, 85% in the flat die), so `make signoff` ends with a
+failure although both levels give SIGNOFF PASS. Every other project
+script passes in run `signoff-11`. The floorplan check
 reports the strip's utilization as listed (the partition's 63.1% lies
 inside the check's band and is listed for the specification's start at
 62%).
 
 Known weaknesses, none of them a failing check:
 
-- The strip at 240 um is at the edge of what routes. With the RTL of this
-  release the top's first layout, at the placement density of release 1.2,
-  stopped global routing with 13,862 tracks over beside slot SRAM 1; at a
-  density of 0.60 it routes with no violation (run `signoff-7`). Any change
-  of the top's netlist can move a congested unit again.
+- The strip at 240 um is at the edge of what routes. With the netlist of
+  this release and the settings of release 1.3, global routing stopped
+  with 17 gcell edges short of tracks at slot SRAM 2, where the
+  accumulator's job bus and the register block's read data pass over and
+  under the macro. Narrower straps over the slot SRAMs and a span for the
+  register block west of slot SRAM 2 route with no violation (run
+  `signoff-10`). Any change of the top's netlist can move a congested unit
+  again.
 - The peak-power window is 348 ns (54 cycles) long. While all four
   partitions run their generations, the fitter can only work on the
   chains held in its buffers, so the window cannot be much longer with
@@ -125,7 +134,7 @@ Known weaknesses, none of them a failing check:
   with the old routes' parasitics on the nets that it routes again.
 - Only one of the five openings that the VSS taps cut in the north VDD
   strap is bridged (review R25). The top's drop stays within its share
-  (VDD 0.518%, VSS 0.363% against 0.6%).
+  (VDD 0.531%, VSS 0.376% against 0.6%); the current is listed above.
 - The requirements give segment building 4,096/COLUMNS of an event's
   cycles. The range cycles keep to that, but the builder's anchor reads,
   group tails and write stalls come out of the other phases' 3,444 cycles;
@@ -133,13 +142,19 @@ Known weaknesses, none of them a failing check:
   the chosen 4 columns only, and would need a larger pair cap from 6
   columns on (review R21).
 - The mutants that survive the sign-off are not proved harmless. The
-  partition's seven survivors are those of release 1.2, each argued and
-  run through the equivalence checker without a proof (run
-  `mutant-proofs`). The top's six survivors of run `signoff-9` (20, 23,
-  24, 25 and control 96, 97) were drawn anew after the TAP changed and
-  were not examined again in this release. Top mutant 24 is caught only
-  by `make bench-faults`, which forces macro pins and so is not part of
-  the sign-off's bench.
+  partition's survivors are those of release 1.2, each argued and run
+  through the equivalence checker without a proof (run `mutant-proofs`).
+  The top's six survivors of run `signoff-11` are argued, not proved: 19
+  changes when the start line falls, which no input shows; 21 changes a
+  configuration stage's reset value, which partition 3 reads only at an
+  event's first word; 26 forces a generation state that no later
+  generation matches; control 96 and 97 are those of release 1.3. Top
+  mutant 25 is caught only by `make bench-faults`, which forces macro pins
+  and so is not part of the sign-off's bench.
+- When a start written while BIST runs starts a second BIST, the ports
+  open for about one cycle between the two (`hit_ready` rose at cycle
+  2,592 in bench run `restart`) before the second BIST closes them again.
+  A hit word taken in that cycle is lost, as in any BIST start.
 - A `rst_n` edge inside the setup and hold window of a `SIG_DATA` capture
   flop can read part of the holding register as cleared; done and fail
   cannot split that way. `trst_n` at a falling `tck` edge in Update-DR, or
@@ -160,11 +175,11 @@ run if you like; otherwise it is created.
 |---|---|
 | `make ci` | the test command: model check, build-budget check, the generated fitter cases, the peak-window probe, the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants runs beside the flow on its own cores, both levels at once, and the testbench's three builds of its own (peak-window probe, faults, fault self-test) compile side by side beside the flow. A clean-clone run with an empty HOME passed in 25 minutes (1,484 s) at commit `d607b7e` on 15 cores, where the lock check has no lock to read; it took 41 minutes at `6c9beca`, with the two levels' function sign-off one after the other, and 67 minutes at `3ca0b13`, with the builds in series too |
 | `make` | rebuilds every result from the committed files, to GDS |
-| `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (2 hours 44 minutes in run `signoff-7` on 15 cores, with a CI run beside it for 67 minutes; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
-| `make bench` | the testbench in Verilator, every run; `bist` also reads signatures back at a 35 and 40 ns `clk` with two selections in a row, and `teststart` starts BIST with `tck` stopped after the falling edge in Update-DR |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the scripts that need no report, the top's sign-off, then the power, timing and hand-off scripts (2 hours 44 minutes from a clean checkout in run `signoff-7` on 15 cores; in run `signoff-11`, on built layouts, the partition's sign-off and those scripts took 1 hour 43 minutes and the top's sign-off, started beside them by hand, 56 minutes; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
+| `make bench` | the testbench in Verilator, every run; `bist` also reads signatures back at a 35 and 40 ns `clk` with two selections in a row and starts BIST again while it runs (done must read 0 until the second BIST has ended), `teststart` starts BIST with `tck` stopped after the falling edge in Update-DR and writes a selection beside a start written while BIST runs, `resets` writes starts just after `rst_n` rises, and `caps` runs the lattice case, whose builder stalls on its writes |
 | `make bench-fitrate` | 32 copies of an event of 24 rings of 10 hits with `hit_valid` and `ring_ready` always high, every record against the model, and the event interval against (3,444 + 4,096/COLUMNS)/4; it fails, and is listed (see Status) |
 | `make bench-peak` | the workload run in a build that probes the partitions' phases, the solver and the segment banks, and checks that the peak-power window holds all four partitions in generations with the solver busy (`make bench-peak-selftest` must reject a window moved by 2 us) |
-| `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP, then `rst_n` at 15 offsets after the failing BIST, where `BIST_STATUS` must never read done 1 with fail 0 nor `SIG_DATA` a cleared register with sig_ready 1; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
+| `make bench-faults` | BIST with one read bit stuck in a macro of each column, which must read as fail through the TAP, then `rst_n` at 15 offsets after the failing BIST, where `BIST_STATUS` must never read done 1 with fail 0 nor `SIG_DATA` a cleared register with sig_ready 1, then a failing BIST started again while it runs and around its end, where done must read 0 until the second has ended; a build of its own, outside the sign-off's runs, because it forces pins inside the macros (`make bench-faults-selftest` checks that it fails on a column merge that loses partition 3's done) |
 | `make xcheck` | the testbench on the RTL in the simulator's four-state mode, case small, and the test start |
 | `make bench-random` | every bench run in two states from random registers and macro words, seeds 1 and 2 |
 | `make vectors` | regenerates `tests/cases/` from the model |
