@@ -148,7 +148,7 @@ that the VSS stub cuts in the north VDD strap, which is not bridged
 placement of this release puts more current into that row than release
 1.3's did; a TopMetal1 bridge of VDD under the stub, as at the east tap,
 would mend it, and needs the top's grid, layout and sign-off again, which
-this session had no time for. The miss is listed in ``signoff/pending``,
+were not run for this release. The miss is listed in ``signoff/pending``,
 and ``make power-targets`` and ``make power-reports`` fail on it.
 
 .. code-block:: text
