@@ -27,49 +27,10 @@ foreach strap $straps {
     }
 }
 
-# Tap centres: the outer net at each share, the inner net two tap widths east of it.
-# Centres stay on the manufacturing grid, or the stubs' edges fall off it.
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set centres [dict create]
-foreach share $taps {
-    set x [expr {round($share * $width / $grid) * $grid}]
-    dict lappend centres $outer $x
-    dict lappend centres $inner [expr {$x + 4 * $half}]
-}
-
-# Open the outer strap where the inner net's stubs cross it, with the vias there
 set y1 [$outer_box yMin]
 set y2 [$outer_box yMax]
 set x1 [$outer_box xMin]
 set x2 [$outer_box xMax]
-set gaps [lmap x [dict get $centres $inner] {list [expr {$x - $half - $spacing}] [expr {$x + $half + $spacing}]}]
-foreach box [$outer_swire getWires] {
-    if {![$box isVia] || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
-        continue
-    }
-
-    # Keep the stacks from the rails to TopMetal1, which pass under the strap
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-    }
-    if {[[$via getTopLayer] getName] ne [$layer getName]} {
-        continue
-    }
-    foreach gap $gaps {
-        if {[$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1]} {
-            odb::dbSBox_destroy $box
-            break
-        }
-    }
-}
-odb::dbSBox_destroy $outer_box
-set from $x1
-foreach gap [lsort -integer -index 0 $gaps] {
-    odb::dbSBox_create $outer_swire $layer $from $y1 [lindex $gap 0] $y2 STRIPE
-    set from [lindex $gap 1]
-}
-odb::dbSBox_create $outer_swire $layer $from $y1 $x2 $y2 STRIPE
 
 # Bridge each gap on TopMetal1 under the stub, with vias up to the strap on both sides. An outer-net
 # TopMetal1 strap under a stub has lost its vias to the strap, and the north rows' rails beside it
@@ -104,6 +65,77 @@ foreach swire [[$block findNet $inner] getSWires] {
         }
     }
 }
+
+# Room for the bridge's landings on each side of a gap, up to the reach
+proc landing_room {left right} {
+    global inner_shapes clearance reach
+    set west [expr {$left - $reach}]
+    set east [expr {$right + $reach}]
+    foreach shape $inner_shapes {
+        lassign $shape shape_x1 shape_x2
+        if {$shape_x2 > $left - $clearance && $shape_x1 < $right + $clearance} {
+            return 0
+        } elseif {$shape_x2 <= $left} {
+            set west [expr {max($west, $shape_x2 + $clearance)}]
+        } else {
+            set east [expr {min($east, $shape_x1 - $clearance)}]
+        }
+    }
+    expr {min($left - $west, $east - $right)}
+}
+
+# Tap centres: the outer net at each share, the inner net at least two tap widths east of it.
+# Move each inner tap east, by up to one TopMetal1 strap pitch, to where the gap that its stub
+# cuts in the outer strap has the most room for a bridge: a gap over an inner-net TopMetal1
+# strap cannot be bridged, and the cells beside it then feed on their Metal1 rails alone.
+# Centres stay on the manufacturing grid, or the stubs' edges fall off it.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set step [dbu 0.5]
+set centres [dict create]
+foreach share $taps {
+    set x [expr {round($share * $width / $grid) * $grid}]
+    dict lappend centres $outer $x
+    set best [expr {$x + 4 * $half}]
+    set best_room -1
+    for {set centre $best} {$centre <= $x + 4 * $half + [dbu $strap_pitch]} {incr centre $step} {
+        set room [landing_room [expr {$centre - $half - $spacing}] [expr {$centre + $half + $spacing}]]
+        if {$room > $best_room} {
+            set best $centre
+            set best_room $room
+        }
+    }
+    dict lappend centres $inner $best
+}
+
+# Open the outer strap where the inner net's stubs cross it, with the vias there
+set gaps [lmap x [dict get $centres $inner] {list [expr {$x - $half - $spacing}] [expr {$x + $half + $spacing}]}]
+foreach box [$outer_swire getWires] {
+    if {![$box isVia] || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+    }
+
+    # Keep the stacks from the rails to TopMetal1, which pass under the strap
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    if {[[$via getTopLayer] getName] ne [$layer getName]} {
+        continue
+    }
+    foreach gap $gaps {
+        if {[$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1]} {
+            odb::dbSBox_destroy $box
+            break
+        }
+    }
+}
+odb::dbSBox_destroy $outer_box
+set from $x1
+foreach gap [lsort -integer -index 0 $gaps] {
+    odb::dbSBox_create $outer_swire $layer $from $y1 [lindex $gap 0] $y2 STRIPE
+    set from [lindex $gap 1]
+}
+odb::dbSBox_create $outer_swire $layer $from $y1 $x2 $y2 STRIPE
 
 foreach gap $gaps {
     lassign $gap left right

@@ -50,7 +50,7 @@ to_ns = "peak_to_ns"
 
 # Feed points: the five taps a net on the north edge, where the chip's TopMetal2 trunks end
 sources.VDD = [["TopMetal2", 571.87, 1263.86], ["TopMetal2", 1715.615, 1263.86], ["TopMetal2", 2859.36, 1263.86], ["TopMetal2", 4003.105, 1263.86], ["TopMetal2", 5146.85, 1263.86]]
-sources.VSS = [["TopMetal2", 611.87, 1263.86], ["TopMetal2", 1755.615, 1263.86], ["TopMetal2", 2899.36, 1263.86], ["TopMetal2", 4043.105, 1263.86], ["TopMetal2", 5186.85, 1263.86]]
+sources.VSS = [["TopMetal2", 639.87, 1263.86], ["TopMetal2", 1810.115, 1263.86], ["TopMetal2", 2914.86, 1263.86], ["TopMetal2", 4085.105, 1263.86], ["TopMetal2", 5189.85, 1263.86]]
 
 # Clock-domain crossings between tck and clk, and the asynchronous inputs
 [[crossing]]
