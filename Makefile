@@ -322,10 +322,10 @@ pictures: floorplan-picture $(PART)/3_3_place.odb $(TOP)/3_3_place.odb
 		PICTURE_LEFS=$(VIEWS)/rrf_partition.lef \
 		PICTURE_PNG=doc/images/rrf_core_place.png openroad -exit -no_splash flow/picture.tcl
 
-# Sign-off of every level from the layouts, then the project's own scripts. The partition's run
-# goes beside the scripts that need no sign-off report; the top's run reads the partition's
-# report, and the power and timing scripts read both. Every step runs; the target fails when
-# any of them failed. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# Sign-off of every level from the layouts, then the project's own scripts. The partition's run,
+# and then the top's, which reads the partition's report, go beside the scripts that need no
+# sign-off report; the power and timing scripts read both reports. Every step runs; the target
+# fails when any of them failed. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := build/signoff/logs
 SIGNOFF_EARLY_CHECKS := equiv scan-shift bist-netlist route-check xcheck xcheck-selftest xcheck-netlist \
@@ -343,10 +343,10 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-early-checks > $(SIGNOFF_LOG)/early_checks.log 2>&1 & early_pid=$$!; \
 	signoff run $(SIGNOFF_DIR)/rrf_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out build/signoff/full_rrf_partition || status=1; \
-	wait $$early_pid || status=1; \
-	echo "signoff: scripts beside the partition's run"; cat $(SIGNOFF_LOG)/early_checks.log; \
 	signoff run $(SIGNOFF_DIR)/rrf_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 		--out build/signoff/full_rrf_core || status=1; \
+	wait $$early_pid || status=1; \
+	echo "signoff: scripts beside the levels' runs"; cat $(SIGNOFF_LOG)/early_checks.log; \
 	$(MAKE) --no-print-directory signoff-late-checks || status=1; \
 	grep -h '^signoff-checks:' $(SIGNOFF_LOG)/early_checks.log; \
 	exit $$status
