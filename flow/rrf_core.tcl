@@ -65,9 +65,11 @@ set pin_stub_length 95.0
 
 # Placement. At a target density of 0.65 the solver's divider and its wide carry-save buses
 # gathered beside and below slot SRAM 1, where the strip has Metal5 alone over the SRAM, and
-# global routing overflowed by 13,862 tracks there (up to 277% of the capacity); at 0.60 the
-# strip's cells, 55% of its free area, spread evenly enough to route.
-set place_density 0.60
+# global routing overflowed by 13,862 tracks there (up to 277% of the capacity). At 0.60 the
+# strip's cells, 55% of its free area, spread evenly enough to route until the taps' bridges
+# changed the placer's routing estimate at the north edge; global routing then stopped beside
+# slot SRAM 2 (211% of the capacity at its tightest), and at 0.59 it passes.
+set place_density 0.59
 
 # Output ports drive the neighbours' pins across the channels and margins, which have no rows:
 # the ring bus runs 1 mm down a channel from its buffers in the strip. Long wires in the strip
