@@ -126,7 +126,7 @@ foreach name {VDD VSS} {
         foreach pin $pins {
             set box [lindex [$pin getBoxes] 0]
             if {[$box yMax] >= [$die yMax] && [[$box getTechLayer] getName] eq "TopMetal2"} {
-                lappend shares [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]]
+                lappend shares [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]
             }
         }
         set shares [lsort -real $shares]
@@ -136,7 +136,7 @@ foreach name {VDD VSS} {
                 set ok 0
             }
         }
-        verdict $ok "$name taps on TopMetal2 at the north edge near 1/10 to 9/10" $shares
+        verdict $ok "$name taps on TopMetal2 at the north edge near 1/10 to 9/10" [lmap share $shares {format %.3f $share}]
     }
 }
 
