@@ -326,23 +326,25 @@ aspect. Six faults were shown.
        drop 0.67% at the workload's power with the openings as drawn against
        0.46% with all five bridged, over the top's share of 0.6%.
      - medium
-     - None in the layout: the sign-off's drop run of the top with its four
-       partitions reads VDD 0.459% and VSS 0.318% (within 0.6%). Bridging
-       all five openings, by ending the VSS TopMetal1 straps under the stubs
-       below the strap, took TopMetal1 tracks at the north edge, and the
-       top's global route then stopped with 1,773 tracks of overflow beside
-       the fitter (run record "Outline at 4.5 to 1"). The grid script bridges
-       each opening where no VSS strap lies under the stub.
-     - Sign-off ``ir`` of the top, and ``make flat-drop`` (the sum within 2%
-       at 1.25 times the workload's power).
+     - Every opening is bridged. Each VSS tap stands where its opening lies
+       between two VSS TopMetal1 straps, up to one strap pitch east of the
+       40 um from its VDD tap. Bridging by ending the VSS TopMetal1 straps
+       under the stubs instead took TopMetal1 tracks at the north edge, and
+       the top's global route stopped with 1,773 tracks of overflow beside
+       the fitter (run record "Outline at 4.5 to 1"). With four openings
+       left open, the rail beside the west tap carried 83.5% of the current
+       limit (release 1.4).
+     - Sign-off ``ir`` of the top, ``make flat-drop`` (the sum within 2%
+       at 1.25 times the workload's power) and ``make power-targets`` (every
+       segment within 70% of its current limit).
    * - R26
      - Text: the plan named the taps whose stub crosses a VDD TopMetal1 strap
        as if they were fixed. The taps stand 1,143.74 um apart against the
        strip's 65 um strap pitch, so which taps need a bridge changes with
        the width.
      - low
-     - The plan states the rule and says which taps the grid script bridged
-       in this layout; the script finds them by query and logs each one.
+     - The plan states the rule by which each VSS tap is placed and bridged;
+       the script finds the places by query and logs each tap and bridge.
      - Grid script log (bridged or left open, at each tap); sign-off
        ``grid``.
    * - R27

@@ -643,8 +643,9 @@ partitions 0 to 3   below the strip, x = 15.36, 1,444.80,       1,399.68 by 1,01
 channels            between partitions                          29.76 um
 margins             west, east and south                        15.4, 15.4 and 15.0 um
 supply taps         north edge, TopMetal2, 20 um wide           VDD at x = 571.87, 1,715.62, 2,859.36,
-                                                                4,003.11 and 5,146.85 um, VSS 40 um east
-                                                                of each
+                                                                4,003.11 and 5,146.85 um, VSS at 639.87,
+                                                                1,810.12, 2,914.86, 4,085.11 and
+                                                                5,189.85 um
 ==================  ==========================================  ===========================================
 
 Utilization is counted as cells and SRAMs over the core, less the
@@ -761,16 +762,18 @@ partitions drew their current through the channels' straps, and the top's
 drop read 8.5%.
 
 Each VSS tap's stub runs from the inner VSS strap to the north edge across
-the north VDD strap, which is opened 5 um either side of it. In the layout
-of release 1.2, at the east tap a VDD TopMetal1 strap runs under the stub and would lose its vias to
-the north strap there. A TopMetal1 bridge of VDD under the stub joins the
-two ends of the opened strap, with vias on both sides, and takes that
-TopMetal1 strap with it. At the other four taps a VSS TopMetal1 strap lies
-under the stub, no VDD strap is cut off, and the gap stays open. Which taps
-need a bridge follows from the width, so the grid script finds them by
-query. Without the bridges, the rails of the north rows beside the
-cut-off straps carried the difference between neighbouring via stacks
-(run record "Metal1 rail beside the middle VDD tap").
+the north VDD strap, which is opened 5 um either side of it. A TopMetal1
+bridge of VDD under the stub joins the two ends of the opened strap, with
+vias on both sides, and takes any VDD TopMetal1 strap under the stub with
+it. A bridge cannot cross a VSS TopMetal1 strap, so each VSS tap stands at
+least 40 um east of its VDD tap, and further east, by up to one strap pitch
+of 65 um, where the opening then lies between two VSS straps with the most
+room for the bridge's vias. The taps stand 1,143.74 um apart against that
+pitch, so the grid script finds these places by query and logs each tap and
+bridge. Without a bridge the VDD straps beside an opening lose their vias
+to the north strap, and the Metal1 rails of the north rows beside them
+carry the difference between neighbouring via stacks: 83.5% of the current
+limit beside the west tap in release 1.4 (run record "Sign-off of release 1.4").
 
 TopMetal1 runs north to south, so a partition's current travels the whole
 height of the partition in its own TopMetal1 straps. The partition's drop

@@ -324,6 +324,24 @@ the die. The records below give the paths, causes and fixes.
      - as signoff-10
      - 0
      - 1.423 / 7.285
+   * - tap trials (signoff-12)
+     - top
+     - release 1.4's netlist with every VSS tap placed for a bridge: density 0.60 (five bridges, a clean checkout at 12 threads), then from the power grid to global route at 4 threads 0.61, 0.60 with the west bridge alone, and 0.59
+     - +0.433 (global route, 0.59)
+     - 0
+     - +0.101 (global route, 0.59)
+     - 852 (stopped) / stopped / stopped / 1,384
+     - not run
+     - 7.285
+   * - signoff-12
+     - both
+     - clean checkout of ``a7fb5f5``, both levels to GDS and the full sign-off; SIGNOFF PASS at both levels, every project script passes but bench-fitrate
+     - +0.194 / +0.049 (flat +0.049)
+     - 0
+     - +0.091 / +0.080
+     - 1,384 at the top
+     - 0
+     - 1.423 / 7.285
 
 Records
 -------
@@ -360,3 +378,4 @@ Records
    2026-12-25-signoff-7
    2026-12-25-fitter-pipeline
    2026-12-26-signoff-11
+   2026-12-26-signoff-12
