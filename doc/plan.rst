@@ -558,7 +558,11 @@ that the requirements set for every event, and it is listed as open. A
 solver in three stages, with a second multiplier for the radius, takes a
 chain every 25 cycles and keeps the rate for events of up to 44 chains, but
 it needs about 133,000 um2 more than the strip can route under the
-die-area goal. The
+die-area goal. A solver that keeps the one multiplier busy on a modulo
+schedule of 26 cycles, with three chains in flight, keeps the rate for up
+to 42 chains for about 13,000 um2, but the strip did not route it at slot
+SRAM 2, and it leaves the peak-power window without queued work (run
+record "Solver on a modulo schedule"). The
 cycle figure of each partition counts only its own work.
 
 The fitter holds each record back until it knows whether another record of

@@ -324,6 +324,15 @@ the die. The records below give the paths, causes and fixes.
      - as signoff-10
      - 0
      - 1.423 / 7.285
+   * - fitter-modulo
+     - top
+     - RTL trial of a solver on a modulo schedule (a chain every 26 cycles, one multiplier), from synthesis to global route with release 1.4's settings: three versions of the RTL
+     - -0.198 / +0.228 / +0.216 (placement)
+     - not judged
+     - not judged
+     - 984 / 52,620 / 3,052 (all stopped)
+     - not run
+     - 7.285
    * - tap trials (signoff-12)
      - top
      - release 1.4's netlist with every VSS tap placed for a bridge: density 0.60 (five bridges, a clean checkout at 12 threads), then from the power grid to global route at 4 threads 0.61, 0.60 with the west bridge alone, and 0.59
@@ -378,4 +387,5 @@ Records
    2026-12-25-signoff-7
    2026-12-25-fitter-pipeline
    2026-12-26-signoff-11
+   2026-12-26-fitter-modulo
    2026-12-26-signoff-12
