@@ -241,6 +241,8 @@ When a start is taken, ``hit_ready`` is low from the 7th rising edge of
 ``clk`` after the falling edge of ``tck`` in Update-DR of ``BIST_START`` (the
 8th when the synchronizer misses the first), and the AHB slave answers ERROR
 to a transfer whose address phase comes 10 cycles or more after that edge.
+A start that reaches ``clk`` while a signature copy runs is taken when the
+copy ends, up to 64 ``clk`` cycles later.
 The start bit reaches ``clk`` only after ``clk`` has returned its previous
 value to ``tck``, which takes up to 5 ``clk`` and 3 ``tck`` cycles, so a 1
 written sooner than that after the 0 is taken that much later.

@@ -596,14 +596,16 @@ stay static until the next reset or start. The wrapper keeps ``MEN`` and
 ``BIST_EN``, and holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` at 0 while the
 internal scan enable is 1.
 
-Only the done bit and the signature-ready bit cross to ``tck``, each
-through a synchronizer; fail and the signatures are static before done
-rises, and done qualifies their capture. The TAP selects one signature at a
-time. The selected engine's MISR is shifted serially along the strip into a
-32-bit holding register at the west end. The ready bit falls at every
-selection and rises only when the copy of the latest one is complete. No
-wide bus runs along the strip. The ``tck`` side stops reporting done and
-ready no later than ``rst_n`` clears them in the ``clk`` domain.
+The done bit, the copy acknowledge behind the signature-ready bit and the
+echo of the start line cross to ``tck``, each through a synchronizer, and
+the start line and the copy request that they answer cross to ``clk``. Fail
+and the signatures are static before done rises, and done qualifies their
+capture. The TAP selects one signature at a time. The selected engine's MISR
+is shifted serially along the strip into a 32-bit holding register at the
+west end. The ready bit falls at every selection and rises only when the
+copy of the latest one is complete. No wide bus runs along the strip. The
+``tck`` side stops reporting done and ready no later than ``rst_n`` clears
+them in the ``clk`` domain.
 
 Signature numbers: 0 to 3 are the event-buffer slots; ``4 + 6*k + m`` is
 macro *m* of partition *k*, with m = 0 the coordinate macro, 1 the owner
