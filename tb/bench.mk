@@ -12,7 +12,8 @@ BENCH_FILES := tb/rrf_tb_hits.sv tb/rrf_tb_rings.sv tb/rrf_tb_ahb.sv tb/rrf_tb_t
 # The sign-off takes at most 12 runs, so bist goes on to the signature read-back at slow
 # clocks (+test=sigselect alone) and to a start written again while BIST runs
 # (+test=restart alone), and teststart to the TAP's updates with tck stopped
-# (+test=tapupdate alone) and to a selection written with that start (+test=restartsig alone).
+# (+test=tapupdate alone) and to a selection written with that start (+test=restartsig alone),
+# and resets to BIST starts written while rst_n is low, also at 40 ns (+test=resetwrite alone).
 BENCH_RUNS  ?= workload cycles caps claims order backtoback spread reconfig ahb bist resets teststart
 
 # RTL as the design file lists it, else every file in rtl/ with the package first
