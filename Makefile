@@ -97,6 +97,13 @@ $(eval $(call level,rrf_core,$(PARTITION_VIEW_FILES)))
 place-rrf_partition: $(PART)/3_3_place.odb views
 place-rrf_core: $(TOP)/3_3_place.odb
 
+# Register places that start the top's first placement, taken from a routed top. Write them anew
+# after a release: make seed-rrf_core SEED_LAYOUT=FOLDER/6_final.odb SEED_LABEL='release 1.5'
+.PHONY: seed-rrf_core
+seed-rrf_core:
+	@mkdir -p $(TOP)
+	$(call layout,rrf_core,place_seed,place_seed,SEED_LAYOUT=$(SEED_LAYOUT) SEED_LABEL='$(SEED_LABEL)')
+
 # Clock tree to detailed routing; the top reads the routed partition's views
 .PHONY: route route-rrf_partition route-rrf_core ci-route gds gds-rrf_partition gds-rrf_core
 route: route-rrf_partition route-rrf_core

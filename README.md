@@ -168,6 +168,7 @@ run if you like; otherwise it is created.
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make builder-bound` | the builder's range cycles, two candidates a cycle, against the best split into consecutive groups and a floor for any grouping at one candidate a cycle, on 200 uniform events (figures only) |
 | `make synth`, `make place`, `make route`, `make gds` | the flow of both levels by stage |
+| `make seed-rrf_core SEED_LAYOUT=FILE SEED_LABEL=NAME` | writes the register places that start the top's first placement (`flow/rrf_core_seed.txt`) from a routed top, such as the final layout of a release |
 | `make checks` | flat timing, power targets, the flat drop run, the power reports (drop maps, worst segment of each layer and via class, tap currents), layout figures, the four-state run and the strict antenna run (`doc/checks.rst`) |
 | `make route-check`, `make check-floorplan` | the CI gates on the routed and placed levels |
 | `make pitch-paths` | the worst setup path out of each pitch stage of the top, with the wire it spans |
