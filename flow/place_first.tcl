@@ -240,6 +240,138 @@ if {[llength $parts] && [info exists unit_order]} {
     }
 }
 
-global_placement -density $place_density -random_seed 1
+# Start from the registers' places in a routed layout where the settings name a seed file. Each
+# register found there is held at its place while the gates spread round it, and each gate starts
+# at the mean of the nets that it is on.
+if {[info exists place_seed]} {
+    # Read the seed: name less the cell-type suffix, centre in um
+    set seeds [dict create]
+    set stream [open $place_seed]
+    while {[gets $stream line] >= 0} {
+        if {$line ne "" && ![string match #* $line]} {
+            lassign [split $line " "] name x y
+            dict set seeds $name [list [dbu $x] [dbu $y]]
+        }
+    }
+    close $stream
+
+    # Registers to their seed places; the rest are placed by their nets
+    set where [dict create]
+    set held {}
+    set gates {}
+    set new_registers 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "NONE"} {
+            continue
+        }
+        set key [regsub {\$_[A-Z0-9_]+$} [$inst getName] {}]
+        if {[[$inst getMaster] isSequential] && [dict exists $seeds $key]} {
+            dict set where $inst [dict get $seeds $key]
+            lappend held $inst
+        } else {
+            lappend gates $inst
+            incr new_registers [[$inst getMaster] isSequential]
+        }
+    }
+    puts "seed: [llength $held] registers at their places in $place_seed, $new_registers registers not in it"
+
+    # Pins of placed cells and ports on each net, and the unplaced cells on it. Nets of more than 32
+    # pins (resets, enables) are left out, since their mean lies far from most of their cells.
+    set net_pins [dict create]
+    set net_cells [dict create]
+    set cell_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 32} {
+            continue
+        }
+        set pins {}
+        set cells {}
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend pins [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "NONE"} {
+                lappend cells $inst
+            } elseif {[lindex [$iterm getAvgXY] 0]} {
+                lappend pins {*}[lrange [$iterm getAvgXY] 1 2]
+            }
+        }
+        dict set net_pins $net $pins
+        dict set net_cells $net $cells
+        foreach inst $cells {
+            dict lappend cell_nets $inst $net
+        }
+    }
+
+    # Move each gate to the mean of its nets' centres, in passes that begin with the registers alone
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set moves {}
+        foreach inst $gates {
+            if {![dict exists $cell_nets $inst]} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            set nets 0
+            foreach net [dict get $cell_nets $inst] {
+                set net_x 0.0
+                set net_y 0.0
+                set known 0
+                foreach {x y} [dict get $net_pins $net] {
+                    set net_x [expr {$net_x + $x}]
+                    set net_y [expr {$net_y + $y}]
+                    incr known
+                }
+                foreach cell [dict get $net_cells $net] {
+                    if {$cell ne $inst && [dict exists $where $cell]} {
+                        lassign [dict get $where $cell] x y
+                        set net_x [expr {$net_x + $x}]
+                        set net_y [expr {$net_y + $y}]
+                        incr known
+                    }
+                }
+                if {$known} {
+                    set sum_x [expr {$sum_x + $net_x / $known}]
+                    set sum_y [expr {$sum_y + $net_y / $known}]
+                    incr nets
+                }
+            }
+            if {$nets} {
+                lappend moves $inst [list [expr {round($sum_x / $nets)}] [expr {round($sum_y / $nets)}]]
+            }
+        }
+        dict for {inst place} $moves {
+            dict set where $inst $place
+        }
+    }
+    puts "seed: [expr {[dict size $where] - [llength $held]}] of [llength $gates] other cells placed by their nets"
+
+    # Place the cells by their centres within the core
+    dict for {inst place} $where {
+        lassign $place x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
+            [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $inst setPlacementStatus PLACED
+    }
+
+    # Hold the registers while the gates spread. Left free here, they moved 120 um from their seed
+    # places on average, the nets across slot SRAM 2 rose from 597 to 753 after placement, and
+    # global routing stopped.
+    foreach inst $held {
+        $inst setPlacementStatus FIRM
+    }
+    global_placement -density $place_density -skip_initial_place -random_seed 1
+
+    # Free the registers for the timing-driven placement that follows
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+} else {
+    global_placement -density $place_density -random_seed 1
+}
 
 save_stage 3_1_place_first

@@ -71,6 +71,12 @@ set pin_stub_length 95.0
 # slot SRAM 2 (211% of the capacity at its tightest), and at 0.59 it passes.
 set place_density 0.59
 
+# The first placement starts from the registers' places in the release layout, which the generated
+# seed file holds (make seed-rrf_core writes it anew). Placed from scratch, the netlist of a change
+# to a few flops in u_bist put the accumulator west of slot SRAM 2 and the solver across it, and 957
+# nets had to cross the strip at that SRAM's west edge, where the router counts 721 tracks.
+set place_seed [file dirname [info script]]/rrf_core_seed.txt
+
 # Output ports drive the neighbours' pins across the channels and margins, which have no rows:
 # the ring bus runs 1 mm down a channel from its buffers in the strip. Long wires in the strip
 # get repeaters at placement, since the extracted loads of the scan and test wires along the
