@@ -249,7 +249,9 @@ written sooner than that after the 0 is taken that much later.
 A start written 1 after 0 holds done at 0 until the new BIST has cleared
 it. A selection written while BIST runs is copied when BIST is done. A start
 bit written 0 and then 1 while BIST runs starts another BIST when the first
-ends.
+ends. Writes of ``BIST_START`` while ``rst_n`` is low start nothing.
+``clk`` leaves reset seeing the start bit at its present level, so a start
+bit that is 1 then starts BIST only when written 0 and then 1 again.
 
 Before the first BIST, ``BIST_STATUS`` reads done 0, fail 0 and sig_ready 1,
 and ``SIG_DATA`` reads 0. ``rst_n`` drops done and sig_ready at once, and

@@ -588,13 +588,15 @@ good macro therefore gives a fixed signature, which the model computes.
 
 BIST is a state of the core. The ``clk`` domain takes a start only after it
 has seen the TAP's start bit low since ``rst_n`` ended, so a start bit that
-powers up high cannot start BIST. While BIST runs, the functional logic is
-held in reset, so every port refuses transfers, and when every engine is
-done the core returns through reset. Done, fail and the 28 signatures then
-stay static until the next reset or start. The wrapper keeps ``MEN`` and
-``BIST_MEN`` at 0 in the cycle before and the cycle after each change of
-``BIST_EN``, and holds ``MEN``, ``BIST_MEN`` and ``BIST_EN`` at 0 while the
-internal scan enable is 1.
+powers up high cannot start BIST. The start line and its echo are not
+cleared by ``rst_n``, so the line follows the start bit through the reset,
+and the rule holds whatever level the bit had before it. While BIST runs,
+the functional logic is held in reset, so every port refuses transfers, and
+when every engine is done the core returns through reset. Done, fail and the
+28 signatures then stay static until the next reset or start. The wrapper
+keeps ``MEN`` and ``BIST_MEN`` at 0 in the cycle before and the cycle after
+each change of ``BIST_EN``, and holds ``MEN``, ``BIST_MEN`` and ``BIST_EN``
+at 0 while the internal scan enable is 1.
 
 The done bit, the copy acknowledge behind the signature-ready bit and the
 echo of the start line cross to ``tck``, each through a synchronizer, and

@@ -45,7 +45,6 @@ module rrf_bist_control (
   bist_state_t state_next;
   logic        start_sync;
   logic        request_sync;
-  logic [1:0]  settle_q;
   logic        armed_q;
   logic        pending_q;
   logic        start_seen;
@@ -82,42 +81,43 @@ module rrf_bist_control (
   logic [1:0]  decode_col;
   logic [2:0]  decode_sel;
 
-  // bring the TAP bits into clk
+  // Bring the TAP bits into clk. These stages and the start line's echo run
+  // through rst_n, so the TAP can move the start line while the core is in
+  // reset and clk leaves reset seeing the start bit's present level. The
+  // request toggle is cleared on both sides by rst_n and needs no clear here.
   rrf_sync #(
     .WIDTH (2)
   ) u_tap_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({start, sig_request}),
     .q     ({start_sync, request_sync})
   );
 
-  // The synchronizer reads 0 for two cycles after reset whatever the start
-  // bit is, so the start bit counts as low only once it has settled. A start
-  // seen while a run or a copy goes on waits for its end.
+  // take a start only after the start bit was seen low since reset, and
+  // hold one seen while a run or a copy goes on until its end
   assign start_seen    = armed_q & start_sync;
   assign start_waiting = start_seen | pending_q;
   assign accept        = start_waiting & ~copy_q & ((state_q == IDLE) | (state_q == DONE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_q  <= '0;
       armed_q   <= 1'b0;
       pending_q <= 1'b0;
-    end else begin
-      if (settle_q != 2'd3) begin
-        settle_q <= settle_q + 2'd1;
-      end
-      if (accept) begin
-        armed_q   <= 1'b0;
-        pending_q <= 1'b0;
-      end else if (start_seen) begin
-        armed_q   <= 1'b0;
-        pending_q <= 1'b1;
-      end else if (settle_q == 2'd3 && !start_sync) begin
-        armed_q   <= 1'b1;
-      end
+    end else if (accept) begin
+      armed_q   <= 1'b0;
+      pending_q <= 1'b0;
+    end else if (start_seen) begin
+      armed_q   <= 1'b0;
+      pending_q <= 1'b1;
+    end else if (!start_sync) begin
+      armed_q   <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    echo_early_q <= start_sync;
+    echo_q       <= echo_early_q;
   end
 
   // sequence a run
@@ -145,8 +145,6 @@ module rrf_bist_control (
       run_q     <= 1'b0;
       hold_q    <= 1'b0;
       done_report_q <= 1'b0;
-      echo_early_q  <= 1'b0;
-      echo_q        <= 1'b0;
     end else begin
       state_q   <= state_next;
       done_in_q <= col_done;
@@ -159,8 +157,6 @@ module rrf_bist_control (
       // start waits. The start line's echo follows one cycle after the
       // report, so the TAP sees the report drop before it sees the echo.
       done_report_q <= done_q & ~start_waiting;
-      echo_early_q  <= start_sync;
-      echo_q        <= echo_early_q;
       if (state_next != state_q) begin
         count_q <= '0;
       end else if (count_q != 5'(RUN_GUARD - 1)) begin
