@@ -75,12 +75,15 @@ the fix; ``+test=NAME`` is a run of the top-level testbench.
        ``MEN`` change together.
      - high
      - BIST is a state of the core with the functional logic held in reset;
-       a start needs the start bit seen low since reset; the wrapper
-       sequences ``MEN``, ``BIST_MEN`` and ``BIST_EN`` and holds them at 0
-       in shift.
+       a start needs the start bit seen low since reset, and the start
+       line's handshake runs through ``rst_n``, so writes while ``rst_n`` is
+       low start nothing; the wrapper sequences ``MEN``, ``BIST_MEN`` and
+       ``BIST_EN`` and holds them at 0 in shift.
      - ``+test=bist`` (start in mid-traffic), ``+test=teststart`` (start bit
        already set, ``tck`` stopped; BIST held while scan shifts in test
-       mode); assertions in the SRAM wrappers.
+       mode), ``+test=resets`` (start bit written 0 and 1 while ``rst_n`` is
+       low, after a BIST left it at 1 and after ``trst_n`` left it at 0);
+       assertions in the SRAM wrappers.
    * - R8
      - With ``rst_n`` alone asserted the fabric keeps issuing transfers; a
        reset response either loses writes, stalls the fabric or breaks the

@@ -682,27 +682,31 @@ In the top strip each slot macro and its dispatch logic sit above their
 partition, pins facing south. The top's grid crosses each slot macro's
 Metal4 supply pins with Metal5 straps, 2 um wide at a 20 um pitch, which
 take a tenth of Metal5 over the macro and leave it about 254 horizontal
-tracks there. Straps 4 um wide left 226, and with the netlist of release
-1.4 global routing then stopped at slot 2, with 17 gcell edges short of
-tracks. Slot 0 sits at the west end of the die and
-slot 3 at the east end, flush with the core. Slot 1 sits at the west end of
-partition 1 and slot 2 at the east end of partition 2, so that the centre
-of the strip keeps its full height for 2.0 mm. The hit input, the fitter
-and the AHB slave sit at the centre, and the TAP, the test-mode logic and
-the scan ports at the west end. The AHB slave's register block is held in
-a span of the strip from x = 3,000 um, west of slot 2, between its pins and
-the statistics stages of partitions 2 and 3. Left free, it spread across
-slot 2, and its read data crowded the tracks over and under the macro
-beside the accumulator's job bus, which passes slot 2 on its way to the
-solver. The hit write bus, the four chain-return
+tracks there. Straps 4 um wide left 226, and with the netlist of release 1.4
+global routing then stopped at slot 2, with 17 gcell edges short of tracks.
+Slot 0 sits at the west end of the die and slot 3 at the east end, flush
+with the core. Slot 1 sits at the west end of partition 1 and slot 2 at the
+east end of partition 2, so that the centre of the strip keeps its full
+height for 2.0 mm. The hit input, the fitter and the AHB slave sit at the
+centre, and the TAP, the test-mode logic and the scan ports at the west end.
+The AHB slave's register block is held in a span of the strip from x = 3,000
+um, west of slot 2, between its pins and the statistics stages of partitions
+2 and 3. Left free, it spread across slot 2, and its read data crowded the
+tracks over and under the macro beside the accumulator's job bus, which
+passes slot 2 on its way to the solver. The strip's first placement starts
+from the registers' places in release 1.5's routed layout, with the solver
+west of slot 2 and the accumulator east of it. Placed from scratch, a
+netlist that differed in a few flops at the west end put the solver across
+slot 2, and 957 nets had to cross the strip at the macro's west edge, where
+the router counts 721 tracks. The hit write bus, the four chain-return
 channels, the configuration bus and the BIST control run along the strip
 with a register stage for each partition pitch of 1,429.44 um; a valid/ready
-channel that crosses such a stage uses a skid buffer. Each stage's
-registers are held in a 120 um band at the middle of the partition whose
-pitch the stage spans, because a placer sees no cost in bunching a chain of
-stages at one end. The ring-record bus runs down the channel between
-partitions 1 and 2, and its pins sit at the channel's mouth. The channels
-have no cell rows, so their tracks are free of the rails' vias.
+channel that crosses such a stage uses a skid buffer. Each stage's registers
+are held in a 120 um band at the middle of the partition whose pitch the
+stage spans, because a placer sees no cost in bunching a chain of stages at
+one end. The ring-record bus runs down the channel between partitions 1 and
+2, and its pins sit at the channel's mouth. The channels have no cell rows,
+so their tracks are free of the rails' vias.
 
 In a partition the six macros form two rows of three along the south edge,
 flipped (MX) so that their pins face north toward the logic:

@@ -354,6 +354,24 @@ the die. The records below give the paths, causes and fixes.
 
 Records
 -------
+   * - start-reset
+     - top
+     - RTL of the BIST start mend, from the power grid to global route: placed from scratch, and eleven trials of units held in spans (4 threads)
+     - +0.087 (from scratch; trials -6.342 to +0.202)
+     - not judged
+     - not judged
+     - 17,725 (stopped); trials 12,609 to 370,797 (all stopped)
+     - not run
+     - 7.285
+   * - seeded placement (start-reset)
+     - top
+     - first placement started from release 1.5's register places, with the release RTL and with the mend, to GDS (4 threads)
+     - +0.267 / +0.039
+     - 0 / 0
+     - not judged
+     - 609 / 1,220
+     - 0 / 0 router violations
+     - 7.285
 
 .. toctree::
 
@@ -389,3 +407,4 @@ Records
    2026-12-26-signoff-11
    2026-12-26-fitter-modulo
    2026-12-26-signoff-12
+   2026-12-26-start-reset
