@@ -102,3 +102,24 @@ pending list with these figures.
 
 Not run on the trial: the sign-off, ``xcheck``, the equivalence proofs, the
 mutants, and layouts with this release's taps and density of 0.59.
+
+Seeded placement
+----------------
+
+The patch was applied again to commit ``eac2e76``, whose first placement
+starts from release 1.5's register places (run ``start-reset``), and the
+top was laid out to global route at 4 threads. The seed placed 4,423
+registers; 209 had no place in it (202 of them the new solver's).
+
+.. code-block:: text
+
+   setup after placement       +0.223 ns
+   setup after the tree        +0.174 ns
+   nets across x = 3,859 um    700 (597 with the release RTL, seeded)
+   global route                3,130 tracks over (Metal5 1,502, Metal3 1,384), stopped
+   tightest area               (4118.4, 1166.4) um, 221%
+
+2,429 of the 3,130 tracks lie between x = 3,800 and 4,400 um, round slot
+SRAM 2, as in the layouts placed from scratch. The seed does not make
+this fitter routable.
+

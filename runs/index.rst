@@ -372,6 +372,15 @@ Records
      - 609 / 1,220
      - 0 / 0 router violations
      - 7.285
+   * - fitter-modulo, seeded
+     - top
+     - the modulo-schedule solver again, first placement seeded from release 1.5's register places, to global route (4 threads)
+     - +0.223
+     - not judged
+     - not judged
+     - 3,130 (stopped)
+     - not run
+     - 7.285
 
 .. toctree::
 
