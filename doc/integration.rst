@@ -6,9 +6,9 @@ in hit events at 155 MHz. It sits as a strip between the hit-collection
 block to its north and the trigger-decision block to its south, takes its
 configuration over AHB-Lite and is tested through an IEEE 1149.1 TAP. The
 ports, registers and protocols are in the interface specification, and each
-figure below names the run that gave it. Release 1.5 is built and signed
+figure below names the run that gave it. Release 1.6 is built and signed
 off, both levels with SIGNOFF PASS, from a clean checkout of commit
-``a7fb5f5`` (run ``signoff-12``). The items that stay open are listed at
+``ef98a61`` (run ``signoff-13``). The items that stay open are listed at
 the end.
 
 Outline
@@ -55,7 +55,7 @@ Pins                                   Edge   Place (um)              Layers  Bu
 =====================================  =====  ======================  ======  ==========================================
 
 The exact shapes are in the LEF abstract, which agrees with the GDS pin for
-pin (run ``signoff-12``, ``make handoff-trial``). Twenty input bits are never read: ``ahb_htrans[0]``,
+pin (run ``signoff-13``, ``make handoff-trial``). Twenty input bits are never read: ``ahb_htrans[0]``,
 ``ahb_hwdata[31:16]`` and ``hit_data[30:28]``. Tie or drive them as you like.
 
 Supply
@@ -71,19 +71,19 @@ and:
 ====  =========================================  ===================================================
 Net   Tap centres, x (um)                        Current at 1.25 times (mA), west to east
 ====  =========================================  ===================================================
-VDD   571.87, 1,715.62, 2,859.36, 4,003.11,      47.8, 50.3, 50.0, 50.9, 48.2 (247.2 in all)
+VDD   571.87, 1,715.62, 2,859.36, 4,003.11,      47.9, 50.1, 50.0, 51.0, 48.3 (247.2 in all)
       5,146.85
-VSS   639.87, 1,810.12, 2,914.86, 4,085.11,      50.5, 50.7, 50.2, 48.6, 47.3 (247.2 in all)
+VSS   639.87, 1,810.12, 2,914.86, 4,085.11,      50.6, 50.5, 50.2, 48.6, 47.3 (247.1 in all)
       5,189.85
 ====  =========================================  ===================================================
 
 The currents come from the top's drop analysis with the four partitions'
-power counted, at 1.25 times the peak workload's 237.4 mW (run
-``signoff-12``, ``make power-targets``). Size each trunk for its tap's
+power counted, at 1.25 times the peak workload's 237.3 mW (run
+``signoff-13``, ``make power-targets``). Size each trunk for its tap's
 current and the drop you allow up to the tap.
 
 Inside the block the drop from the taps is 0.983% on VDD and 0.925% on VSS at 1.25 times the
-power (run ``signoff-12``, ``make flat-drop``), against a budget of 2%. The
+power (run ``signoff-13``, ``make flat-drop``), against a budget of 2%. The
 drop in your trunks up to the taps comes on top.
 
 Clocks
@@ -94,20 +94,20 @@ Clocks
 asynchronous to ``clk``. Each has its own tree in the block, from its pin.
 The insertion delay from the pin to the registers, with an ideal edge at
 the pin, is in the timing views (``min_clock_tree_path`` and
-``max_clock_tree_path``, run ``signoff-12``):
+``max_clock_tree_path``, rising edge, run ``signoff-13``):
 
 ======  ==================  ==================
 Corner  ``clk`` (ns)        ``tck`` (ns)
 ======  ==================  ==================
-slow    1.296 to 1.962      0.427 to 0.468
-typ     0.893 to 1.296      0.275 to 0.301
-fast    0.654 to 0.943      0.189 to 0.210
+slow    1.327 to 2.053      0.481 to 0.494
+typ     0.881 to 1.332      0.307 to 0.316
+fast    0.616 to 0.929      0.213 to 0.219
 ======  ==================  ==================
 
 The earliest ``clk`` sinks are inside the partitions' SRAMs, which are
 clocked ahead of their registers on purpose. With ``clk`` driven by an
-``sg13g2_buf_4``, the mean arrival at the top's registers is 2.116 ns at
-the slow corner and 0.956 ns at fast (run ``signoff-12``,
+``sg13g2_buf_4``, the mean arrival at the top's registers is 2.098 ns at
+the slow corner and 0.924 ns at fast (run ``signoff-13``,
 ``make layout-figures``). The port budgets count from this mean. Your tree must
 therefore clock the registers that talk to the block's ports (in the
 hit-collection block, the trigger-decision block and the AHB fabric) at
@@ -166,14 +166,14 @@ Scan
 ~~~~
 
 The block has 20 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 3 run through the block's own logic and hold 1,153 or 1,154
-flops each. Chains ``4k`` to ``4k+3`` run through partition *k* and hold
+Chains 0 to 3 run through the block's own logic and hold 1,153 flops
+each. Chains ``4k`` to ``4k+3`` run through partition *k* and hold
 1,141 or 1,142 flops each. To shift, set the test-mode bit with
 ``TEST_MODE``, then hold ``scan_en`` high and shift at up to 25 MHz on
 ``clk`` (40 ns, the period that ``shift`` was signed off at). Out of test
 mode ``scan_en`` has no effect. The memories are disabled while scan
 shifts. Every chain shifted end to end on the final netlists (``make
-scan-shift``, run ``signoff-12``). No test patterns come with this release.
+scan-shift``, run ``signoff-13``). No test patterns come with this release.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -207,7 +207,7 @@ all others                   256 by 32         0x0C49622D
 
 The reference model computes these values from the March sequence and the
 MISR. The final netlists gave all 28 through the TAP, with ``done`` seen
-after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-12``).
+after 2,682 cycles and ``fail`` at 0 (``make bist-netlist``, run ``signoff-13``).
 When BIST ends, the block returns to normal operation through its own
 reset. Done, fail and the signatures hold until the next reset or start.
 
@@ -248,8 +248,8 @@ and the partition's Liberty of the same corner and mode, then the top's
 SPEF and SDC. The top's layout and sign-off read the partition's views
 written with each corner's parasitics, from the same extraction as the
 partition's hand-off views. Timed from its own hand-off files, the top
-gives the sign-off's worst slack of each path group to 1 ps at every mode
-and corner, and every endpoint to 8 ps (run ``signoff-12``, ``make
+gives the sign-off's worst slack of each path group to 2 ps at every mode
+and corner, and every endpoint to 2 ps (run ``signoff-13``, ``make
 handoff-trial``), and its LEF and GDS pins agree.
 
 The timing models stand for the whole block at one corner and mode, with
@@ -273,10 +273,10 @@ list:
   fitted chains. 32 events of 24 rings of 10 hits arrive at one event per
   1,395 cycles (``make bench-fitrate``, run ``fitter-rate``). Plan the
   trigger's event rate with that, or raise ``min_hits``.
-* The strip's logic uses 54.8% of its area against the planned 62%,
+* The strip's logic uses 54.9% of its area against the planned 62%,
   because the strip must be 240 um high to route. At 62% it would be
   196 um, and global routing overflowed beside the slot SRAMs
-  (``make check-floorplan``, run ``signoff-12``).
+  (``make check-floorplan``, run ``signoff-13``).
 * Each partition's cells and SRAMs fill 63.1% of its core against the
   planned start at 62%. Once the strip is 240 um, the top's die-area goal
   of 7.3 mm2 leaves the partition 1,016.82 um of height.

@@ -381,6 +381,15 @@ Records
      - 3,130 (stopped)
      - not run
      - 7.285
+   * - signoff-13
+     - both
+     - clean checkout of ``ef98a61``, both levels to GDS and the full sign-off; SIGNOFF PASS at both levels, every project script passes but bench-fitrate
+     - +0.194 / +0.039 (flat +0.039)
+     - 0
+     - +0.091 / +0.083
+     - 1,220 at the top
+     - 0
+     - 1.423 / 7.285
 
 .. toctree::
 
@@ -417,3 +426,4 @@ Records
    2026-12-26-fitter-modulo
    2026-12-26-signoff-12
    2026-12-26-start-reset
+   2026-12-26-signoff-13
