@@ -562,7 +562,10 @@ die-area goal. A solver that keeps the one multiplier busy on a modulo
 schedule of 26 cycles, with three chains in flight, keeps the rate for up
 to 42 chains for about 13,000 um2, but the strip did not route it at slot
 SRAM 2, and it leaves the peak-power window without queued work (run
-record "Solver on a modulo schedule"). The
+record "Solver on a modulo schedule"). With slot SRAM 2 at the west end of
+partition 3 that solver routes, but the window then needs a queue of four
+jobs in front of it, about 53,000 um2, and with the queue detailed routing
+left 9 shorts (run record "Slot SRAM 2 moved east"). The
 cycle figure of each partition counts only its own work.
 
 The fitter holds each record back until it knows whether another record of

@@ -381,6 +381,15 @@ Records
      - 3,130 (stopped)
      - not run
      - 7.285
+   * - slot-move
+     - top
+     - slot SRAM 2 moved to the west end of partition 3 (and slot SRAM 1 to the east end of partition 0), release and modulo-solver netlists, first placement seeded or not, to global route (4 threads); modD and qfree (the solver with a queue of four jobs, fitter placed by its nets) on to detailed routing (8 threads)
+     - +0.184 (release), +0.251 (modD), +0.297 (qfree); others -1.847 to +0.226
+     - 0 (modD after repair, +0.204)
+     - +0.095 (modD after repair)
+     - 976 (release), 1,237 (modD), 1,618 (qfree); 3,559 to 21,659 in the other four (stopped)
+     - 0 router violations (modD), 9 shorts (qfree)
+     - 7.285
    * - signoff-13
      - both
      - clean checkout of ``ef98a61``, both levels to GDS and the full sign-off; SIGNOFF PASS at both levels, every project script passes but bench-fitrate
@@ -427,3 +436,4 @@ Records
    2026-12-26-signoff-12
    2026-12-26-start-reset
    2026-12-26-signoff-13
+   2026-12-26-slot-move

@@ -30,7 +30,9 @@ the specification's targets are not met and stay listed in
 `signoff/pending` with their figures and causes: the fitter's sustained
 rate for events with more than 19 fitted chains, which needs more fitter
 area than the strip has under the die-area goal (two faster solvers, up
-to 44 and 42 chains, were built and tested, and did not route there), and the strip's and the partitions' utilization, which the strip's
+to 44 and 42 chains, were built and tested; the second routes with slot
+SRAM 2 moved east, but not with the job queue that the peak-power window
+then needs), and the strip's and the partitions' utilization, which the strip's
 routable height and the die-area goal trade against each other.
 
 ## Targets and results
@@ -87,7 +89,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Fitter rate | one event per 1,395 cycles on 32 events of 24 rings, against 1,117 | the solver fits one chain at a time on a fixed schedule of 57 steps, at most one chain every 58 cycles; an event of 256 hits can hold 85 chains of 3 hits, which needs a chain about every 13 cycles, about five times the solver's throughput (run `fitter-rate`); a solver in three stages with a second multiplier, which takes a chain every 25 cycles and gave 843 cycles an event on the same case, adds 132,621 um2 and did not route in the strip at the 240 um that the die-area goal allows (6,007 tracks over at global route), and would leave the peak-power window without a busy fitter (run `fitter-pipeline`); a solver on a modulo schedule of 26 cycles with the one multiplier and three chains in flight adds 12,664 um2, gives 852 cycles an event on the same case and keeps the rate up to 42 chains, but global routing stopped at slot SRAM 2 (3,052 tracks over, and 3,130 with the seeded first placement) and the peak-power window emptied (run `fitter-modulo`) |
+| Fitter rate | one event per 1,395 cycles on 32 events of 24 rings, against 1,117 | the solver fits one chain at a time on a fixed schedule of 57 steps, at most one chain every 58 cycles; an event of 256 hits can hold 85 chains of 3 hits, which needs a chain about every 13 cycles, about five times the solver's throughput (run `fitter-rate`); a solver in three stages with a second multiplier, which takes a chain every 25 cycles and gave 843 cycles an event on the same case, adds 132,621 um2 and did not route in the strip at the 240 um that the die-area goal allows (6,007 tracks over at global route), and would leave the peak-power window without a busy fitter (run `fitter-pipeline`); a solver on a modulo schedule of 26 cycles with the one multiplier and three chains in flight adds 12,664 um2, gives 852 cycles an event on the same case and keeps the rate up to 42 chains, but global routing stopped at slot SRAM 2 (3,052 tracks over, and 3,130 with the seeded first placement) and the peak-power window emptied (run `fitter-modulo`); with slot SRAM 2 moved to the west end of partition 3 it routed with no violation, but with the queue of four jobs that the peak-power window then needs (53,184 um2) detailed routing left 9 shorts (run `slot-move`) |
 | Strip utilization | 54.9% against 62% | at 62% the strip is 196 um and global routing overflowed by 21,691 tracks beside the slot SRAMs; holding the fitter's units in regions in data-flow order made it worse (629,136 tracks); 235 um overflowed and 240 um is the smallest strip that routed (run `outline-4-5`) |
 | Partition utilization | 63.1% against the start at 62% | with the strip at 240 um, the top's die-area goal of 7,300,000 um2 leaves the partitions 1,016.82 um of height; at 62% the die would be 7.44 mm2 |
 
