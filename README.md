@@ -163,7 +163,7 @@ run if you like; otherwise it is created.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, build-budget check, the generated fitter cases, the peak-window probe, the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants runs beside the flow on its own cores, both levels at once, and the testbench's three builds of its own (peak-window probe, faults, fault self-test) compile side by side beside the flow. A clean-clone run with an empty HOME passed in 55 minutes (3,274 s) at commit `54ff89b` on 15 cores, with a sign-off run sharing the machine, where the lock check has no lock to read |
+| `make ci` | the test command: model check, build-budget check, the generated fitter cases, the peak-window probe, the RTL's four-state and random-start runs, the BIST fault runs, the flow through detailed routing at both levels with the route check, early sign-off, the floorplan and scan check, the equivalence proofs of both levels, scan shift, netlist BIST and the netlists' four-state run, each own check with its self-test; the sign-off of lock, design, bench, coverage and mutants runs beside the flow on its own cores, both levels at once, and the testbench's three builds of its own (peak-window probe, faults, fault self-test) compile side by side beside the flow. A clean-clone run with an empty HOME passed in 62 minutes (3,709 s) at commit `e41beb5` on 15 cores, where the lock check has no lock to read |
 | `make` | rebuilds every result from the committed files, to GDS |
 | `make signoff` | both levels to GDS, then the partition's sign-off and the top's one after the other, beside the scripts that need no sign-off report, then the power, timing and hand-off scripts (2 hours 21 minutes on built layouts in run `signoff-12` on 15 cores, after 9 minutes of `make` from a clean checkout; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`) |
 | `make bench` | the testbench in Verilator, every run; `bist` also reads signatures back at a 35 and 40 ns `clk` with two selections in a row and starts BIST again while it runs (done must read 0 until the second BIST has ended), `teststart` starts BIST with `tck` stopped after the falling edge in Update-DR and writes a selection beside a start written while BIST runs, `resets` writes starts just after `rst_n` rises and writes the start bit 0 and then 1 while `rst_n` is low (at the bench's `clk` and at 40 ns), which must start nothing, and `caps` runs the lattice case, whose builder stalls on its writes |
